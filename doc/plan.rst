@@ -1,0 +1,511 @@
+Malchin-KCT implementation plan
+===============================
+
+Malchin-KCT tracks the channel taps of a high-speed-train LTE/NR handset modem with one scalar complex Kalman
+filter per tap. There are 64 links (4 carriers x 4 receive antennas x 4 layers) of ``TAPS`` taps each. Every
+symbol strobe starts a pass that predicts every tap. On a symbol that carries pilots for a carrier, the taps of that
+carrier's 16 links are also updated from the observations of the pilot IFFT. One tap is processed per core cycle,
+so a pass takes ``64 * TAPS`` cycles, 2,048 at the planned size.
+
+The block is one flat ASAP7 hard macro, ``malchin_kct``, clocked at 983.04 MHz. The requirements are those of the
+Malchin-KCT block implementation specification. Ports, registers and the behaviour seen at them are given in the
+interface manual (doc/interface.rst). This manual gives the formats, the arithmetic, the pipeline, the scheduler,
+the floorplan and the clocking.
+
+Sizing
+------
+
+``TAPS`` is the only sizing parameter. It may be set from 24 to 40 in steps of 4 and is 32 in the delivered design.
+Everything else is derived from it in ``malchin_kct_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Rule
+     - At ``TAPS`` = 32
+   * - ``TW``
+     - ``$clog2(TAPS)``, width of a tap index
+     - 5
+   * - ``NBANK``
+     - ``TAPS / 4``, number of 256 x 64 macros
+     - 8
+   * - ``SLOTS``
+     - ``64 * TAPS``, slots of a pass
+     - 2,048
+   * - ``L_BASE``
+     - ``4 + PREDICT_STAGES + GAIN_STAGES + UPDATE_STAGES``
+     - 15
+   * - ``PAD``
+     - 1 where ``L_BASE mod NBANK`` is 0, else 0
+     - 0
+   * - ``L``
+     - ``L_BASE + PAD``, cycles from a slot's read to its write at the macro
+     - 15
+   * - ``FIFO_DEPTH``
+     - ``L + 7``, estimate FIFO entries and issue credits
+     - 22
+
+An elaboration assertion in the package fails when ``L mod NBANK`` is 0 or ``TAPS`` is outside 24 to 40 or not a
+multiple of 4.
+
+Number formats
+--------------
+
+Qm.n is a signed two's-complement value of m + n bits with n fraction bits, and UQm.n is its unsigned form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Bits
+     - Source
+   * - observation ``y`` (I, Q)
+     - Q1.15
+     - 16
+     - ``obs_i``, ``obs_q``
+   * - state ``x`` (I, Q)
+     - Q2.16
+     - 18
+     - tap store, ``est_i``, ``est_q``
+   * - covariance ``P``, process noise ``Qn``, observation noise ``R``, initial covariance ``P0``
+     - UQ2.18
+     - 20
+     - tap store, ``est_var``, registers
+   * - coefficient ``a`` (I, Q)
+     - Q1.15
+     - 16
+     - class registers
+   * - squared magnitude ``M``
+     - UQ1.15
+     - 16
+     - class registers, written by firmware, not computed from ``a``
+   * - innovation variance ``S``
+     - UQ3.18
+     - 21
+     - internal
+   * - innovation ``e`` (I, Q)
+     - Q3.16
+     - 19
+     - internal
+   * - mantissa ``m``
+     - UQ1.15
+     - 16
+     - internal
+   * - seed ``r0``
+     - UQ0.16
+     - 16
+     - seed table
+   * - Newton product ``t``, reciprocal ``r1``, gain ``K``
+     - UQ1.16
+     - 17
+     - internal
+   * - link sums
+     - Q8.24
+     - 32
+     - ``rpt_innov``, ``rpt_var``
+
+Arithmetic
+----------
+
+All arithmetic is on integers that carry the fraction bits of their format. Two operators are used throughout.
+
+``rnd(v, k)``
+   Rounds half up by ``k`` bits: ``floor((v + 2^(k-1)) / 2^k)`` for ``k`` at least 1, and ``v`` itself for ``k`` = 0.
+   The floor is taken toward minus infinity, so it is an arithmetic shift after the addition.
+
+``sat(v, lo, hi)``
+   Clamps ``v`` to the range from ``lo`` to ``hi``. ``sats(v, w)`` clamps to a ``w``-bit signed range and
+   ``satu(v, w)`` to a ``w``-bit unsigned range.
+
+Every product is formed at full width, summed where two products form one result, then rounded once and saturated.
+
+Prediction
+~~~~~~~~~~
+
+The class ``c`` stored with the tap selects ``a``, ``M`` and ``Qn``.
+
+.. code-block:: text
+
+   xi_p = sats(rnd(ai * xi - aq * xq, 15), 18)
+   xq_p = sats(rnd(ai * xq + aq * xi, 15), 18)
+   p_p  = satu(rnd(M * p, 15) + Qn, 20)
+
+Gain
+~~~~
+
+``R`` is the observation noise of the tap's carrier, ``link div 16``. For an update slot, ``yi`` and ``yq`` are the
+observation.
+
+.. code-block:: text
+
+   s  = p_p + R                          21 bits, exact
+   ei = 2 * yi - xi_p                    19 bits, exact
+   eq = 2 * yq - xq_p
+
+The reciprocal of ``s`` is formed by normalization, a seed and one Newton step. For ``s`` > 0, ``pos`` is the index
+of the leading one (0 to 20).
+
+.. code-block:: text
+
+   sn   = s << (20 - pos)                bit 20 is set
+   m    = sn >> 5                        UQ1.15, bit 15 is set
+   idx  = (sn >> 13) & 127               the seven bits after the leading one
+   r0   = SEED[idx]
+   t    = rnd(m * r0, 15)
+   d    = 2^17 - t
+   r1   = min(rnd(r0 * d, 16), 2^16)
+   K    = min(rnd(p_p * r1, pos), 2^16)
+
+``S = 0`` is possible only with ``p_p`` and ``R`` both 0, and then ``K`` = 0. The seed table holds the reciprocal
+of the centre of each mantissa interval, rounded half up:
+
+.. code-block:: text
+
+   SEED[k] = floor((2^25 + (257 + 2k)) / (2 * (257 + 2k))),   k = 0 .. 127
+
+so ``SEED[0]`` = 65281 and ``SEED[127]`` = 32832. The RTL computes the table with a constant function, and the
+reference model with the same integer formula.
+
+Update
+~~~~~~
+
+.. code-block:: text
+
+   xi_n = sats(xi_p + rnd(K * ei, 16), 18)
+   xq_n = sats(xq_p + rnd(K * eq, 16), 18)
+   p_n  = satu(p_p - rnd(K * p_p, 16), 20)
+
+A predict-only slot gives ``xi_n = xi_p``, ``xq_n = xq_p`` and ``p_n = p_p``, whatever the gain path computed.
+
+Link sums
+~~~~~~~~~
+
+For every slot, the accumulator adds an innovation term and a variance term to the sums of the slot's link. Both
+terms and both sums are in units of 2^-24.
+
+.. code-block:: text
+
+   en    = rnd(ei^2 + eq^2, 8)
+   innov = en - (s << 6)                 update slot
+   innov = 0                             predict-only slot
+   var   = p_n << 6
+
+Tap 0 of a link starts each sum at the term itself. Every later tap gives ``sum = sats(sum + term, 32)``. The sums
+are taken in tap order and never split, because saturation makes them depend on the order. After the last tap of a
+link, the link and both sums are reported. The innovation sum reaches both limits at 32 taps. The variance sum can
+saturate only at 40 taps, where 40 taps at ``P`` near 4.0 exceed 2^31.
+
+Tap store
+---------
+
+Each tap is one 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - ``xi``, Q2.16
+   * - 35:18
+     - ``xq``, Q2.16
+   * - 55:36
+     - ``p``, UQ2.18
+   * - 58:56
+     - class
+   * - 63:59
+     - written as 0
+
+Slot ``n = link * TAPS + tap`` is stored in bank ``tap mod NBANK`` at row ``link * (TAPS / NBANK) + tap div NBANK``,
+so every row of every bank is used. Slots are issued in ascending order, so consecutive slots, including the last slot
+of a pass and the first of the next, fall in consecutive banks.
+
+Each bank is a single-port ``fakeram_256x64`` behind ``sram_bank``. The macro's pins are driven straight from
+per-bank registers, and its read data is captured in a register in the cycle after the read, with no logic between.
+
+Bank access rule
+~~~~~~~~~~~~~~~~
+
+In a pass, the slot issued in cycle ``t`` is read in cycle ``t + 1`` and written back ``L`` cycles after its read.
+When the write-back falls in the bank that is being read in the same cycle, the read goes ahead and the write-back is
+held for one cycle in a held-write register. In the next cycle the read, if any, is in the next bank, so the held
+write is always done then. If a new write-back arrives in that cycle too, it lies in the bank being read (it is the
+next slot), so it is held in turn and the held write is done. A cycle therefore accesses at most two macros, and no
+issue is ever refused for a bank conflict.
+
+The padding of ``L`` keeps the held-write register idle at the sustained rate. Without it, ``L mod NBANK`` = 0 would
+hold every write-back by one cycle.
+
+Pipeline
+--------
+
+The pipeline never stalls. A slot issues only when the scheduler holds an issue credit, and the estimate FIFO returns
+a credit for each estimate that leaves the block. Cycle numbers below count from the acceptance of an observation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - input
+     - observation registered into the skid buffer
+   * - 1
+     - issue
+     - slot chosen against the buffer head, credit taken, bank access registers loaded
+   * - 2
+     - read
+     - macro reads
+   * - 3
+     - capture
+     - read data registered at the macro
+   * - 4
+     - select
+     - bank mux, class and carrier parameters captured with the slot
+   * - 5-6
+     - predict
+     - ``a * x`` and ``M * p`` products, then round, saturate, add ``Qn``
+   * - 7
+     - gain 1
+     - ``s``, ``e``, leading one of ``s``
+   * - 8
+     - gain 2
+     - normalize, seed lookup, ``e`` squares
+   * - 9
+     - gain 3
+     - ``t = m * r0``
+   * - 10
+     - gain 4
+     - ``r1 = r0 * (2 - t)``
+   * - 11-12
+     - gain 5-6
+     - ``K = p_p * r1`` over two stages, shift back by ``pos``
+   * - 13-15
+     - update
+     - ``K * e`` and ``K * p_p`` over two stages, then add, round, saturate, predict-only select
+   * - 16
+     - write-back
+     - word to the bank access registers, estimate to the FIFO, link sums
+   * - 17
+     - output
+     - estimate in the output register when the FIFO is empty
+
+The stage counts ``PREDICT_STAGES`` = 2, ``GAIN_STAGES`` = 6 and ``UPDATE_STAGES`` = 3 are package constants, and
+the datapath modules take their depth from them. A stage added for timing is added there and ``L`` and
+``FIFO_DEPTH`` follow.
+
+At full rate an observation is accepted at most two cycles before its slot issues, and its estimate is accepted at
+cycle 18 when ``est_ready`` is high, so the latency is at most 20 cycles against the limit of 24 in the Malchin-KCT
+block implementation specification. The credit loop runs from issue (cycle 1) to the return of the credit after the
+estimate is accepted (cycle 19), 18 cycles, so 22 credits sustain one tap a cycle with ``est_ready`` held high.
+
+Class accesses, the init sweep and the configuration copy do not use the pipeline. They take no credit and push no
+estimate and no report.
+
+Scheduler and passes
+--------------------
+
+Symbol counter
+~~~~~~~~~~~~~~
+
+Every cycle with ``strb_symbol`` high is one strobe. Each strobe sets the symbol counter on arrival, to 0 when
+``strb_slot`` is high with it and otherwise to the next symbol, 13 being followed by 0. The counter is 13 after a
+core reset, so the first strobe gives symbol 0 with or without ``strb_slot``. Strobes are ignored while ``rst_n`` is
+low.
+
+Each strobe also requests a pass for the symbol number that it set. When the scheduler is idle the pass starts.
+Otherwise the request and its symbol number are held, one deep, and a strobe that finds a request held is dropped
+and counted as an overrun. The counter still counts a dropped strobe, so an overrun costs only the dropped pass. A
+held pass runs with the symbol number stored with it. While the core is unconfigured (see below), strobes set the
+counter and request nothing.
+
+Pilot decision and slot walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Links are numbered ``carrier * 16 + rx * 4 + layer``. A pass walks the links in ascending order and the taps of each
+link in ascending order. A link is a pilot link of the pass when bit ``symbol`` of its carrier's 14-bit pilot pattern
+is set. Slots of other links are predict-only, need no observation and issue at one a cycle while credits last.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+Each slot of a pilot link is matched against the observation at the head of the skid buffer. The distance of the
+observation's symbol ``o`` from the pass's symbol ``s`` is ``d = (o - s) mod 14``. The observation's tag is its slot
+``obs_link * TAPS + obs_tap``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head observation
+     - Action
+     - Counted as
+   * - ``d`` from 7 to 13 (earlier symbol)
+     - dropped, no slot issued
+     - ``OBS_DROPPED``
+   * - ``d`` from 1 to 6 (later symbol)
+     - stays; this slot and every later slot of the pass are predict-only
+     - ``WAITS_ENDED`` (once a pass)
+   * - ``d`` = 0, tag behind the slot
+     - dropped, no slot issued
+     - ``OBS_DROPPED``
+   * - ``d`` = 0, tag ahead of the slot
+     - stays; the slot issues predict-only
+     - ``OBS_SKIPPED``
+   * - ``d`` = 0, tag equal, ``obs_pilot`` high
+     - consumed; the slot issues as an update slot
+     -
+   * - ``d`` = 0, tag equal, ``obs_pilot`` low
+     - consumed; the slot issues predict-only
+     -
+   * - none, and a strobe is held, and ``obs_ready`` was high at the last edge with nothing transferred
+     - this slot and every later slot of the pass are predict-only
+     - ``WAITS_ENDED`` (once a pass)
+   * - none, otherwise
+     - the slot waits
+     -
+
+One missing, duplicated or reordered observation therefore costs one slot, and an observation that never comes costs
+at most the rest of its pass. Observations of an earlier symbol, such as those that an IFFT holds through a core
+reset, are dropped at the next pilot pass, so no pass runs on data of another symbol.
+
+Observation ready
+~~~~~~~~~~~~~~~~~
+
+``obs_ready`` is a register. It is set for the next cycle only while one of the next two slots of the running pass
+is a pilot slot whose observation is not yet in the skid buffer, no later-symbol observation is at its head, and a
+credit is held. An observation is therefore never taken early for a predict-only stretch or for the next pass, which
+keeps the latency within its limit. ``obs_ready`` is low while the core is in reset, unconfigured, initializing or
+idle.
+
+Work between passes
+~~~~~~~~~~~~~~~~~~~
+
+A configuration copy, an init sweep and a class access start only when no slot is in flight, ``L + 2`` cycles after
+the last issue (the held write included), and a pass starts only after the last of them has finished. When several
+are due, they run in this order: configuration copy, init sweep, class access, pass. Passes that follow each other
+with none of the others due need no drain. The drain is not counted in ``pass_cycles``.
+
+Init sweep
+~~~~~~~~~~
+
+The sweep writes every word of every bank with state 0, covariance ``P0`` from the active configuration and class 0.
+It writes two banks a cycle, row by row, so it takes ``256 * ceil(NBANK / 2)`` cycles (1,024 at the planned size) and
+accesses no more macros in a cycle than a pass does. It runs after the first configuration copy that follows a core
+reset, and between passes when firmware requests it.
+
+Class access
+~~~~~~~~~~~~
+
+A class access reads a tap's word, replaces the class for a write, and writes it back: read, capture and write in
+three cycles on the tap's bank. It runs between passes. A read returns the stored class.
+
+Configuration and clock crossings
+---------------------------------
+
+The register port holds a shadow of the configuration: the eight classes (``a``, ``M``, ``Qn``), the four carriers'
+``R``, the four pilot patterns and ``P0``. Firmware writes the shadow and then requests a commit. The core copies the
+whole shadow into ``cfg_active`` in one cycle between passes and acknowledges. Shadow and commit writes are refused
+while a commit is pending, so the copy never sees a half-written configuration and no commit is lost.
+
+After a core reset ``cfg_active`` holds its defaults and the core is unconfigured. It runs no sweep and no pass
+until the first commit, which is followed by the init sweep, so every tap starts from the committed ``P0``.
+
+``reg_clk`` is an edge-aligned divide-by-two of ``clk``, and the two are timed as one synchronous family with no
+synchronizer. A level from ``reg_clk`` is seen on two ``clk`` edges and a one-cycle ``clk`` pulse can fall between two
+``reg_clk`` edges, so every request and completion between the two crosses as a toggle that is compared with its
+copy on the other side (commit, init, counter clear, class access) or as a level that is held for at least two
+``clk`` cycles (the core's state, the counters, the read class).
+
+A reset of either side alone resets both ends of every toggle crossing. The core sees ``reg_rst_n`` through a
+register of the register port, and the register port sees the core's reset through a level that the core holds for
+two ``clk`` cycles after ``rst_n`` rises. A request outstanding at such a reset is cancelled, and a class access that
+the core has already started completes in the tap store while its completion is discarded.
+
+Floorplan
+---------
+
+The macros are 16.72 x 42.0 um. At the planned size the eight macros stand in one row along the north edge of the
+core, flush with it and unrotated, in four mirrored pairs. In each pair the left macro is flipped (MY), so that the
+two pin edges face a shared channel, and neighbouring pairs stand back to back. Each channel and a halo around the row
+are covered by hard placement blockage, and no row reaches under a macro. The read-capture and bank access registers
+stand at the south mouth of each channel. The floorplan script derives the arrangement from the number of macros and
+the core width. At most four pairs fit in the north row, so at 36 and 40 taps the further macros stand on the south
+edge, flipped (MX), with their channel mouths facing north.
+
+The logic fills the south part of the core and follows the data from west to east: the observation input and
+scheduler at the west, the select, predict and gain stages across the centre, and the update, write-back, accumulator
+and estimate FIFO at the east beside their pins. The register port and ``cfg_active`` stand at the south centre beside
+the AXI pins. Pins are placed by script on the edges given in the interface manual, in interface order, on M4 and M6
+on the west and east edges and on M5 and M7 on the south edge.
+
+The planned size gives about 7,000 um2 of standard cells and 5,618 um2 of macros. At the starting utilization of 56%
+the core is about 22,500 um2, for example 168.5 x 134 um, an aspect ratio of 1.26. The first synthesis replaces these
+estimates, and the outline is fixed at RTL freeze.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps as in the platform, M7 straps, and M8 and
+M9 straps at the chip grid's pitch as the chip grid's share over the block. The supply pins are on M9. Each macro is
+joined by a macro grid from M5 to its M4 pins. Vias between M6 and M7 and between M8 and M9 are given a cut pitch,
+because the stock via arrays break the cut spacing rules.
+
+A cycle accesses at most two macros, and at the sustained rate each bank is accessed in two cycles of every eight.
+The static analysis therefore takes each macro at 2/8 x 5 mW + 6/8 x 0.3 mW = 1.475 mW. This is an estimate from the
+abstract SRAM model.
+
+Clocking
+--------
+
+The ``clk`` tree is built with the register wire model on M5 and large clock buffers. The macro clock pins are taken
+off the tree before it is built and hung on the register tree afterwards, about 80 ps ahead of the registers that
+drive them, which covers the macros' hold requirement without hold buffers. The ``reg_clk`` tree is balanced to the
+mean ``clk`` latency at the registers that cross between the two clocks.
+
+Clock gates are instantiated through ``clock_gate`` wherever a register group has an enable, with ``scan_en`` on the
+test enable. Scan is full. Flip-flops are swapped for ``SDFH`` scan flops and stitched by location into eight chains
+of equal length, with a lockup latch wherever a chain passes from one clock tree to the other.
+
+Timing budgets at SS, 0.63 V, 100 C
+-----------------------------------
+
+The period is 1,017 ps with 30 ps of setup uncertainty and 5% derate. After about 25 ps of setup, 18 ps of clock
+derate and 73 ps of scan-flop clock to output, about 825 ps of logic and wire remain between registers. The macros
+have only a typical view and take 10% derate (clock to output 240 ps, setup and hold 55 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Margin
+   * - accumulator loop, 32-bit add, saturate, hold
+     - 350 ps
+     - 475 ps
+   * - macro read to capture register
+     - 300 ps
+     - 525 ps
+   * - bank access register to macro pins, macro clocked 80 ps early
+     - 205 ps
+     - 540 ps
+   * - ``est_ready`` (460 ps) to the output register enable
+     - 150 ps
+     - 270 ps
+   * - 16 x 18 multiply, two stages
+     - 450 ps a stage
+     - 375 ps
+   * - AXI input (1.0 ns of 2.035 ns) to its input register
+     - 100 ps
+     - 800 ps
+
+Verification figures
+--------------------
+
+The workload run holds ``est_ready`` high, offers observations without gaps, and runs full-pilot, mixed and
+predict-only passes. It prints ``FIGURE pass_cycles N`` (cycles from the first estimate of a full pass to its last,
+inclusive), ``FIGURE pass_taps N`` (estimates in that pass) and ``FIGURE latency_cycles N`` (the largest number of
+cycles from an observation's acceptance to its estimate's acceptance, over every pilot slot of the run). The goals are
+``pass_cycles / pass_taps`` at most 1.0 and ``latency_cycles`` at most 24.

@@ -1,0 +1,25 @@
+include = "signoff/malchin_kct.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/malchin_kct/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/malchin_kct/base/6_final.odb"
+gds = "build/flow/results/asap7/malchin_kct/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en is held low in the functional mode"
