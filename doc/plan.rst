@@ -177,7 +177,10 @@ Update
    xq_n = sats(xq_p + rnd(K * eq, 16), 18)
    p_n  = satu(p_p - rnd(K * p_p, 16), 20)
 
-A predict-only slot gives ``xi_n = xi_p``, ``xq_n = xq_p`` and ``p_n = p_p``, whatever the gain path computed.
+A predict-only slot gives ``xi_n = xi_p``, ``xq_n = xq_p`` and ``p_n = p_p``, whatever the gain path computed. The gain
+path of a predict-only slot runs with ``y`` = 0, and nothing of it is visible. An update slot with ``S`` = 0 gets
+``K`` = 0, so its state and covariance are the predicted ones, and it is still reported with ``est_pilot`` high. With
+``K`` at most 1, the saturations of the update cannot be reached, and they stand only as a guard.
 
 Link sums
 ~~~~~~~~~
@@ -366,6 +369,10 @@ observation's symbol ``o`` from the pass's symbol ``s`` is ``d = (o - s) mod 14`
    * - none, otherwise
      - the slot waits
      -
+
+Symbol numbers 14 and 15 are reserved. An observation that carries one is dropped at the next pilot slot and counted
+in ``OBS_DROPPED``. The slot at which a wait ends is itself predict-only, and nothing more is matched in that pass.
+An observation at the head is matched only at pilot slots, so it stays through a predict-only stretch.
 
 One missing, duplicated or reordered observation therefore costs one slot, and an observation that never comes costs
 at most the rest of its pass. Observations of an earlier symbol, such as those that an IFFT holds through a core
