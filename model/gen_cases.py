@@ -74,12 +74,12 @@ def workload_config(pilots, noise=(0.004, 0.006, 0.010, 0.016), init_var=0.1):
             "init_var": uq18(init_var)}
 
 
-def workload_classes():
-    classes = [0] * (model.LINKS * TAPS)
+def workload_classes(taps=TAPS):
+    classes = [0] * (model.LINKS * taps)
     for link in range(model.LINKS):
         carrier = link // 16
         for j, tap in enumerate(STRONG_TAPS[carrier]):
-            classes[link * TAPS + tap] = 1 + (2 * carrier + 3 * j + link) % 7
+            classes[link * taps + tap] = 1 + (2 * carrier + 3 * j + link) % 7
     return classes
 
 
@@ -101,8 +101,9 @@ def config_writes(cfg, only=None):
 # tap processes and pilot observations
 
 class Channel:
-    def __init__(self, seed, classes, noise):
+    def __init__(self, seed, classes, noise, taps=TAPS):
         self.rng = random.Random(seed)
+        self.tap_count = taps
         self.classes = classes
         self.noise = noise
         self.coef = [coefficient(plan) for plan in CLASS_PLAN]
@@ -119,7 +120,7 @@ class Channel:
                 self.taps[index] = a * self.taps[index] + self.gauss((1 - abs(a) ** 2) * CLASS_PLAN[c][2])
 
     def observe(self, link, tap):
-        y = self.taps[link * TAPS + tap] + self.gauss(self.noise[link // 16])
+        y = self.taps[link * self.tap_count + tap] + self.gauss(self.noise[link // 16])
         return q15(y.real), q15(y.imag)
 
 
@@ -130,7 +131,7 @@ def pilot_links(cfg, symbol):
 def pilot_observations(channel, cfg, symbol):
     observations = []
     for link in pilot_links(cfg, symbol):
-        for tap in range(TAPS):
+        for tap in range(channel.tap_count):
             i, q = channel.observe(link, tap)
             observations.append(("obs", symbol, 1, link, tap, i, q))
     return observations
@@ -214,12 +215,12 @@ class Stimulus:
         self.add("end")
 
 
-def setup(stim, cfg, classes):
+def setup(stim, cfg, classes, taps=TAPS):
     stim.extend(config_writes(cfg))
     stim.commit()
     for index, value in enumerate(classes):
         if value:
-            stim.class_write(index // TAPS, index % TAPS, value)
+            stim.class_write(index // taps, index % taps, value)
 
 
 # cases
@@ -231,6 +232,23 @@ def workload():
     stim = Stimulus()
     setup(stim, cfg, classes)
     for number in range(10):
+        symbol = stim.strobe(strb_slot=number == 0)
+        channel.step()
+        stim.observe(pilot_observations(channel, cfg, symbol))
+    stim.end()
+    return stim.ops
+
+
+def workload28():
+    taps = 28
+    cfg = workload_config([0x3333, 0x3333, 0x1111, 0x1111])
+    classes = workload_classes(taps)
+    channel = Channel(13, classes, [0.004, 0.006, 0.010, 0.016], taps)
+    stim = Stimulus()
+    setup(stim, cfg, classes, taps)
+
+    # full-pilot, mixed and predict-only passes
+    for number in range(3):
         symbol = stim.strobe(strb_slot=number == 0)
         channel.step()
         stim.observe(pilot_observations(channel, cfg, symbol))
@@ -529,8 +547,8 @@ def write_hex(path, words, digits):
         handle.write("f" * digits + "\n")
 
 
-def generate(name, ops):
-    core = model.Core(TAPS)
+def generate(name, ops, taps=TAPS):
+    core = model.Core(taps)
     reads = core.run(ops)
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
@@ -553,14 +571,15 @@ def generate(name, ops):
 
 
 CASE_LIST = [
-    ("workload", workload),
-    ("errors", errors),
-    ("extremes", extremes),
-    ("class", class_access),
-    ("core_reset", core_reset),
-    ("reg_reset", reg_reset),
+    ("workload", workload, TAPS),
+    ("errors", errors, TAPS),
+    ("extremes", extremes, TAPS),
+    ("class", class_access, TAPS),
+    ("core_reset", core_reset, TAPS),
+    ("reg_reset", reg_reset, TAPS),
+    ("workload28", workload28, 28),
 ]
 
 if __name__ == "__main__":
-    for case_name, build in CASE_LIST:
-        generate(case_name, build())
+    for case_name, build, taps in CASE_LIST:
+        generate(case_name, build(), taps)

@@ -10,7 +10,7 @@ passed=0
 failed=0
 
 elaborate() {
-  verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module malchin_kct -GTAPS="$1" \
+  verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR --top-module malchin_kct -GTAPS="$1" \
     sim/fakeram_256x64.sv $files >"$build/taps_$1.log" 2>&1
 }
 
@@ -29,9 +29,12 @@ for taps in 20 30 44; do
   if elaborate "$taps"; then
     echo "refuse TAPS=$taps: FAIL, elaborated"
     failed=$((failed + 1))
-  else
+  elif grep -q "TAPS must be" "$build/taps_$taps.log"; then
     echo "refuse TAPS=$taps: pass"
     passed=$((passed + 1))
+  else
+    echo "refuse TAPS=$taps: FAIL, stopped by something other than the TAPS check (see $build/taps_$taps.log)"
+    failed=$((failed + 1))
   fi
 done
 
