@@ -1,6 +1,9 @@
 include = "signoff/malchin_kct.limits.toml"
 design = "design.json"
 
+# reg_clk is an edge-aligned divide-by-two of clk, supplied by the chip and timed with it
+related_clocks = [["clk", "reg_clk"]]
+
 [files]
 synth = "build/flow/results/asap7/malchin_kct/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/malchin_kct/base/6_final.odb"
