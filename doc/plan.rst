@@ -273,22 +273,26 @@ a credit for each estimate that leaves the block. Cycle numbers below count from
      - ``a * x`` and ``M * p`` products, then round, saturate, add ``Qn``
    * - 7
      - gain 1
-     - ``s``, ``e``, leading one of ``s``
+     - ``s``, ``e``, leading one of ``s``, normalized index and fraction
    * - 8
      - gain 2
-     - normalize, seed lookup, ``e`` squares
+     - seed lookup, ``m * r0`` product rows
    * - 9
      - gain 3
-     - ``t = m * r0``
+     - ``t``, then the first levels of the correction product ``r0 * (t - 2^16)``
    * - 10
      - gain 4
-     - ``r1 = r0 * (2 - t)``
-   * - 11-12
-     - gain 5-6
-     - ``K = p_p * r1`` over two stages, shift back by ``pos``
+     - ``r1 = r0 + rnd(-r0 * (t - 2^16), 16)``, ``p_p * r1`` product rows
+   * - 11
+     - gain 5
+     - ``K`` product tree, ``e`` squares
+   * - 12
+     - gain 6
+     - ``K`` carry, clamp and shift back, ``en``
    * - 13-15
      - update
-     - ``K * e`` and ``K * p_p`` over two stages, then add, round, saturate, predict-only select
+     - ``K * e`` and ``K * p_p`` trees with ``x_p``, ``p_p`` and rounding folded in, then carry, then saturate and
+       predict-only select
    * - 16
      - write-back
      - word to the bank access registers, estimate to the FIFO, link sums
@@ -297,8 +301,12 @@ a credit for each estimate that leaves the block. Cycle numbers below count from
      - estimate in the output register when the FIFO is empty
 
 The stage counts ``PREDICT_STAGES`` = 2, ``GAIN_STAGES`` = 6 and ``UPDATE_STAGES`` = 3 are package constants, and
-the datapath modules take their depth from them. A stage added for timing is added there and ``L`` and
-``FIFO_DEPTH`` follow.
+each datapath module stops elaboration when they differ from the stages it implements. Products are carry-save trees
+registered as two rows, with the carry-propagate add in the next stage, and every rounding constant rides in the tree
+so each result is rounded once. Because ``t`` differs from 2^16 only in its low nine bits for every mantissa, the Newton step is formed as
+``r1 = r0 + rnd(-r0 * (t - 2^16), 16)``, which equals ``rnd(r0 * (2^17 - t), 16)``, and ``r1`` never reaches 2^16.
+``K`` is formed from ``p_p`` shifted like ``s``, which is exact because ``p_p`` is at most ``s``. A stage added for
+timing is added in the package, and ``L`` and ``FIFO_DEPTH`` follow.
 
 At full rate an observation is accepted at most two cycles before its slot issues, and its estimate is accepted at
 cycle 18 when ``est_ready`` is high, so the latency is at most 20 cycles against the limit of 24 in the Malchin-KCT
