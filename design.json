@@ -18,24 +18,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725},
-    {"port": "reg_clk", "period_ns": 2.0345, "target_ns": 2.0345}
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "malchin_kct_tb",
-    "files": ["tb/malchin_kct_tb.sv"],
+    "files": [
+      "tb/malchin_kct_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=7",
+      "+test=bank_conflict",
+      "+test=errors",
+      "+test=extremes",
+      "+test=class",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=axi"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/kct_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
