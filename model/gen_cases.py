@@ -285,6 +285,10 @@ def errors():
     observations.insert(n, spurious[:5] + (-spurious[5], -spurious[6]))
     n = find(observations, 11, 4)
     observations[n] = observations[n][:2] + (0,) + observations[n][3:]
+    n = find(observations, 24, 7)
+    reserved = observations[n]
+    observations.insert(n, ("obs", 14) + reserved[2:5] + (-reserved[5], -reserved[6]))
+    observations.insert(n + 1, ("obs", 15) + reserved[2:5] + (-reserved[5], -reserved[6]))
     stim.observe(observations)
 
     # stale observations of the previous symbol offered first

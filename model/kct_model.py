@@ -226,7 +226,7 @@ class Core:
                 head.seen = number
             state["last"] = slot_index
             distance = (head.symbol - symbol) % SYMBOLS
-            if distance >= 7:
+            if head.symbol >= SYMBOLS or distance >= 7:
                 self.queue.popleft()
                 self.count(DROPPED)
                 continue
@@ -434,9 +434,9 @@ class Core:
         return reads
 
     def offer(self, symbol, pilot, link, tap, i, q):
-        if symbol >= SYMBOLS or link >= LINKS or tap >= self.taps:
+        if symbol >= 16 or link >= LINKS or tap >= self.taps:
             raise StimulusError("observation field out of range")
-        if self.wait_check:
+        if self.wait_check and symbol < SYMBOLS:
             waiting, left = self.wait_check
             if not 1 <= (symbol - waiting) % SYMBOLS <= 6:
                 raise StimulusError("observation could be taken by the waiting pass")
