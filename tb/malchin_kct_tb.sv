@@ -116,7 +116,39 @@ module malchin_kct_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  malchin_kct dut (.*);
+  // Inputs driven from the clocked processes below reach the design half a cycle later. Verilator lets a
+  // flip-flop behind a clock gate see a nonblocking write made at the same edge, which no real source does.
+  logic pin_obs_valid;
+  logic [15:0] pin_obs_i;
+  logic [15:0] pin_obs_q;
+  logic [5:0] pin_obs_link;
+  logic [TW-1:0] pin_obs_tap;
+  logic [3:0] pin_obs_symbol;
+  logic pin_obs_pilot;
+  logic pin_est_ready;
+
+  always @(negedge clk) begin
+    pin_obs_valid <= obs_valid;
+    pin_obs_i <= obs_i;
+    pin_obs_q <= obs_q;
+    pin_obs_link <= obs_link;
+    pin_obs_tap <= obs_tap;
+    pin_obs_symbol <= obs_symbol;
+    pin_obs_pilot <= obs_pilot;
+    pin_est_ready <= est_ready;
+  end
+
+  malchin_kct dut (
+    .*,
+    .obs_valid  (pin_obs_valid),
+    .obs_i      (pin_obs_i),
+    .obs_q      (pin_obs_q),
+    .obs_link   (pin_obs_link),
+    .obs_tap    (pin_obs_tap),
+    .obs_symbol (pin_obs_symbol),
+    .obs_pilot  (pin_obs_pilot),
+    .est_ready  (pin_est_ready)
+  );
 
   // run settings
   real period_ns;
@@ -255,11 +287,13 @@ module malchin_kct_tb;
     end
   endfunction
 
-  function automatic int unsigned shuffle(inout int unsigned state);
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return state;
+  // xorshift; an inout argument here was miscompiled by Verilator when it splits the model into several files
+  function automatic int unsigned shuffle(input int unsigned state);
+    int unsigned next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
   endfunction
 
   function automatic int next_symbol(input int value);
@@ -479,7 +513,8 @@ module malchin_kct_tb;
         gap_left = 1;
       end
       if (stall_mode && (strobe_risk_pass < 0 || pass_received[strobe_risk_pass] > 0)) begin
-        draw = shuffle(observation_random);
+        observation_random = shuffle(observation_random);
+        draw = observation_random;
         if (draw % 6 == 0) begin
           gap_left = 1 + int'((draw >> 8) % 6);
         end
@@ -599,7 +634,8 @@ module malchin_kct_tb;
       toggle_done = 1'b1;
       next_ready = !est_ready;
     end else if (stall_mode) begin
-      draw = shuffle(estimate_random);
+      estimate_random = shuffle(estimate_random);
+      draw = estimate_random;
       if (stall_left > 0) begin
         stall_left--;
         next_ready = 1'b0;
@@ -1505,7 +1541,8 @@ module malchin_kct_tb;
     passes_before = tag_passes;
     send_strobes(1, 1'b1);
     for (int slot = 0; slot < SLOTS; slot++) begin
-      data = shuffle(observation_random);
+      observation_random = shuffle(observation_random);
+      data = observation_random;
       queue_observation(make_observation(0, 1'b1, slot / TAPS, slot % TAPS, {4'h0, data[11:0]},
                                          {4'h0, data[27:16]}));
     end
