@@ -300,7 +300,9 @@ Registers
      - [19:0] ``Qn`` of class ``k``, UQ2.18
 
 Unlisted offsets, including 0x10C + 16k, are unmapped. Bits that no field names read 0 and are ignored on a write.
-Every shadow register and every field resets to 0.
+A write to a read-only register is answered OKAY and changes nothing, and a read of ``CTRL`` or ``CLASS_CMD`` returns
+0. Bytes of a ``CTRL`` or ``CLASS_CMD`` write that ``axi_wstrb`` leaves out count as 0, so a ``CLASS_CMD`` write of
+byte 0 alone is a read. Every shadow register and every field resets to 0.
 
 Commit, init and clear
 ~~~~~~~~~~~~~~~~~~~~~~

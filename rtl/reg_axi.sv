@@ -93,21 +93,22 @@ module reg_axi
     endcase
   endfunction
 
+  // port reset
   always_ff @(posedge reg_clk) begin
     reg_in_reset <= !reg_rst_n;
   end
 
   // input registers
-  logic       aw_valid;
-  logic       w_valid;
-  logic       ar_valid;
-  logic       aw_offered;
-  logic       w_offered;
-  logic       ar_offered;
-  logic [9:0] aw_word;
-  logic [9:0] ar_word;
+  logic        aw_valid;
+  logic        w_valid;
+  logic        ar_valid;
+  logic        aw_offered;
+  logic        w_offered;
+  logic        ar_offered;
+  logic [9:0]  aw_word;
+  logic [9:0]  ar_word;
   logic [31:0] w_data;
-  logic [3:0] w_strb;
+  logic [3:0]  w_strb;
 
   always_ff @(posedge reg_clk) begin
     aw_valid <= axi_awvalid;
@@ -172,6 +173,7 @@ module reg_axi
   logic port_idle;
   logic offer;
 
+  // transfers at the last edge
   assign aw_fire = aw_valid & aw_offered;
   assign w_fire = w_valid & w_offered;
   assign ar_fire = ar_valid & ar_offered;
@@ -418,7 +420,8 @@ module reg_axi
   assign write_index = register_index(write_register, aw_word[4:0]);
   assign write_data = w_data & {32{!reg_in_reset}};
 
-  // Every byte lane has its own clock gate, so the strobes need no data mux and reset loads zero through the same path.
+  // Every byte lane has its own clock gate, so the strobes need no data mux. Reset opens every gate and loads
+  // the zeros of write_data.
   for (genvar i = 0; i < SHADOW_WORDS; i++) begin : word
     localparam register_t KIND = word_register(i);
     localparam int WIDTH = word_width(KIND);
@@ -446,7 +449,7 @@ module reg_axi
       assign shadow_word[i][LOW +: BITS] = stored;
     end
 
-    if (WIDTH < 32) begin : unused
+    if (WIDTH < 32) begin : upper_bits
       assign shadow_word[i][31:WIDTH] = '0;
     end
   end

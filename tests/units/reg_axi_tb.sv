@@ -665,6 +665,54 @@ module reg_axi_tb;
     check_registers();
   endtask
 
+  task automatic test_response_before_the_next_access();
+    time taken_at;
+    $display("test response before the next access");
+    ready_mode = 2;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    fork
+      send_aw(INIT_VAR, 0);
+      send_w(32'h00321, 4'hF, 0);
+    join
+    model[INIT_VAR] = 32'h00321;
+    taken_at = ar_time;
+    fork
+      send_ar(INIT_VAR, 0);
+      begin
+        idle(12);
+        check(ar_time == taken_at, "read taken while a write response was held");
+        axi_bready = 1'b1;
+      end
+    join
+    wait_b(response);
+    check(response == OKAY, "held write response");
+    axi_rready = 1'b1;
+    wait_r(data, response);
+    check(response == OKAY && data == 32'h00321, "read after a held write response");
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    send_ar(CLASS_TAP, 0);
+    taken_at = w_time;
+    fork
+      send_aw(INIT_VAR, 0);
+      send_w(32'h00654, 4'hF, 0);
+      begin
+        idle(12);
+        check(w_time == taken_at, "write taken while a read response was held");
+        axi_rready = 1'b1;
+        axi_bready = 1'b1;
+      end
+    join
+    wait_r(data, response);
+    check(response == OKAY && data == model[CLASS_TAP], "held read response");
+    wait_b(response);
+    check(response == OKAY, "write after a held read response");
+    model[INIT_VAR] = 32'h00654;
+    ready_mode = 0;
+    check_registers();
+  endtask
+
   task automatic test_commit_refusals();
     $display("test commit refusals");
     commit_wait = 100000;
@@ -807,7 +855,7 @@ module reg_axi_tb;
     expect_read(STATUS, {20'd0, 4'd13, 8'h33}, OKAY);
     expect_read(CLASS_STATUS, 32'h1, OKAY);
     @(negedge clk);
-    rst_n <= 1'b0;
+    rst_n = 1'b0;
     idle(1);
     write(CTRL, 32'h1, SLVERR);
     write(CTRL, 32'h4, SLVERR);
@@ -820,7 +868,7 @@ module reg_axi_tb;
     model[INIT_VAR] = 32'h00777;
     check_registers();
     @(negedge clk);
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     @(negedge reg_clk);
     read_value(STATUS, data);
     check((data & ~32'h8) == {20'd0, 4'd13, 8'h00}, "STATUS in the first cycle after core reset");
@@ -853,14 +901,14 @@ module reg_axi_tb;
           @(negedge reg_clk);
         end
         @(negedge clk);
-        rst_n <= 1'b0;
+        rst_n = 1'b0;
       end
     join
     idle(2);
     expect_read(CLASS_STATUS, 32'h6, OKAY);
     check(!class_req && !class_ack, "class toggles after core reset");
     @(negedge clk);
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     @(negedge reg_clk);
     while (core_in_reset) begin
       @(negedge reg_clk);
@@ -998,8 +1046,9 @@ module reg_axi_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     idle(6);
+    @(negedge clk);
     count_load = 1'b0;
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     reg_rst_n = 1'b1;
     idle(4);
 
@@ -1010,6 +1059,7 @@ module reg_axi_tb;
     test_back_to_back_with_readies_held_high();
     test_read_and_write_in_one_cycle();
     test_beats_in_either_order();
+    test_response_before_the_next_access();
     test_commit_refusals();
     test_init_and_clear();
     test_core_state_in_status();
