@@ -61,7 +61,9 @@
       "+test=class",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=axi"
+      "+test=axi",
+      "+test=symbols",
+      "+test=mantissas"
     ]
   },
   "spec": "doc/plan.rst",

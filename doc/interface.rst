@@ -314,7 +314,8 @@ it writes the next configuration. A ``CTRL`` write with any request set while th
 is answered SLVERR.
 
 ``INIT`` requests an init sweep between passes, and ``CLEAR`` sets the four counters to 0 between any two cycles. Each
-stays pending, in ``STATUS``, until done. A repeated request while one is pending is merged with it.
+stays pending, in ``STATUS``, until done. A repeated request while one is pending is merged with it. An ``INIT``
+request made while the sweep that follows the first commit is running is served by a further sweep of its own.
 
 Class access
 ~~~~~~~~~~~~

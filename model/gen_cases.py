@@ -517,6 +517,90 @@ def reg_reset():
     return stim.ops
 
 
+def symbols():
+    cfg = workload_config([0x0000, 0x3FFF, 0x0000, 0x0000])
+    classes = [0] * (model.LINKS * TAPS)
+    channel = Channel(71, classes, [0.004, 0.006, 0.010, 0.016])
+    rng = random.Random(73)
+    stim = Stimulus()
+    setup(stim, cfg, classes)
+
+    # stale copies carry the tag of the waiting slot, so one taken as the current symbol would be matched there
+    def stale(numbers, waiting):
+        return [("obs", number) + waiting[2:5] + (-waiting[5], -waiting[6]) for number in numbers]
+
+    # a round ends its pass on the first observation of the pass six symbols on, which the passes between meet
+    # at every later distance. one round of 1 moves from the even symbols to the odd ones
+    rounds = [6] * 7 + [1] + [6] * 7
+    symbol = stim.strobe(strb_slot=True)
+    channel.step()
+    body = pilot_observations(channel, cfg, symbol)
+    for distance in rounds:
+        earlier = [(symbol + back) % model.SYMBOLS for back in range(7, model.SYMBOLS)] + [14, 15]
+        rng.shuffle(earlier)
+        cut = rng.randint(4, len(body) - 1)
+        middle = rng.randint(1, cut - 1)
+        stim.observe(stale(earlier[:4], body[0]) + body[:middle] + stale(earlier[4:], body[middle]) +
+                     body[middle:cut])
+
+        symbol = (symbol + distance) % model.SYMBOLS
+        channel.step(distance)
+        observations = pilot_observations(channel, cfg, symbol)
+        stim.observe(observations[:1])
+        for _ in range(distance):
+            stim.strobe()
+        body = observations[1:]
+
+    # last pass in full, then a commit and an init that leave the counters alone
+    stim.observe(body)
+    stim.commit()
+    stim.init()
+    stim.end()
+    return stim.ops
+
+
+def mantissas():
+    cfg = workload_config([0x3FFF, 0x3FFF, 0x3FFF, 0x3FFF])
+    classes = [0] * (model.LINKS * TAPS)
+    for link in (0, 16, 32, 48):
+        for tap in range(TAPS):
+            classes[link * TAPS + tap] = tap % model.CLASSES
+    rng = random.Random(89)
+    stim = Stimulus()
+    setup(stim, cfg, classes)
+
+    # mantissas whose m * r0 lies within 2^6 of the rounding point of t
+    targets = []
+    for mantissa in range(1 << 15, 1 << 16):
+        product = mantissa * model.SEED[(mantissa >> 8) & 127]
+        if abs(product % (1 << 15) - (1 << 14)) < 1 << 6:
+            targets.append(mantissa)
+
+    # M = 0 makes p_p equal Qn, so each class sets S = Qn + R directly, eight targets a pass in one binade
+    for first in range(0, len(targets), model.CLASSES):
+        group = targets[first:first + model.CLASSES]
+        position = 20 - (first // model.CLASSES) % 6
+        sums = [(mantissa << (position - 15)) + rng.randrange(1 << (position - 15)) for mantissa in group]
+        noise = max(int(0.35 * min(sums)), max(sums) - (1 << 20) + 1)
+        changed = dict(cfg, classes=list(cfg["classes"]), noise=[noise + c for c in range(model.CARRIERS)])
+        for k, total in enumerate(sums):
+            ai, aq, _, _ = cfg["classes"][k]
+            changed["classes"][k] = (ai, aq, 0, total - noise)
+        stim.extend(config_writes(changed, only={model.obs_noise(c) for c in range(model.CARRIERS)} |
+                                  {model.mag(k) for k in range(model.CLASSES)} |
+                                  {model.qnoise(k) for k in range(model.CLASSES)}))
+        stim.commit()
+        symbol = stim.strobe(strb_slot=first == 0)
+        observations = []
+        for link in pilot_links(changed, symbol):
+            for tap in range(TAPS):
+                observations.append(("obs", symbol, 1, link, tap, rng.randint(-32768, 32767),
+                                     rng.randint(-32768, 32767)))
+        stim.observe(observations)
+    stim.end()
+    return stim.ops
+
+
 # file output
 
 def encode(op, read):
@@ -582,6 +666,8 @@ CASE_LIST = [
     ("core_reset", core_reset, TAPS),
     ("reg_reset", reg_reset, TAPS),
     ("workload28", workload28, 28),
+    ("symbols", symbols, TAPS),
+    ("mantissas", mantissas, TAPS),
 ]
 
 if __name__ == "__main__":

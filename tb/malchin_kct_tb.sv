@@ -7,13 +7,14 @@ module malchin_kct_tb;
   localparam int LINKS = 64;
   localparam int SLOTS = LINKS * TAPS;
   localparam int STIM_DEPTH = 1 << 17;
-  localparam int ESTIMATE_DEPTH = 1 << 17;
+  localparam int ESTIMATE_DEPTH = 1 << 18;
   localparam int REPORT_DEPTH = 1 << 14;
   localparam int PASS_LIMIT = 1024;
   localparam int STALL_LIMIT = 20000;
   localparam int RUNNING_MARGIN = 40;
   localparam int POLL_LIMIT = 8000;
   localparam int AXI_LIMIT = 1000;
+  localparam int SWEEP_CYCLES = 256 * ((TAPS / 4 + 1) / 2);
 
   // stim opcodes
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -861,6 +862,29 @@ module malchin_kct_tb;
     end
   endtask
 
+  task automatic late_bready_write(input logic [11:0] address, input logic [31:0] data,
+                                   input logic [1:0] expected_response);
+    logic [1:0] response;
+    bit aborted;
+    settle();
+    axi_bready = 1'b0;
+    fork
+      axi_write(address, data, 4'hF, BOTH_TOGETHER, response, aborted);
+      begin
+        while (!axi_bvalid) begin
+          @(posedge reg_clk);
+        end
+        repeat (3) @(posedge reg_clk);
+        settle();
+        axi_bready = 1'b1;
+      end
+    join
+    if (aborted || response != expected_response) begin
+      fail($sformatf("write of %08h to 0x%03h with a late axi_bready answered %b, expected %b", data, address,
+                     response, expected_response));
+    end
+  endtask
+
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected,
                              input logic [1:0] expected_response);
     logic [31:0] data;
@@ -1340,6 +1364,7 @@ module malchin_kct_tb;
     int offers_before;
     int passes_before;
     int start_slot;
+    longint request_cycle;
     unmapped = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h060, 12'h07C, 12'h0FC, 12'h10C, 12'h13C, 12'h17C,
                  12'h180, 12'h400, 12'h800, 12'hFFC};
 
@@ -1434,22 +1459,7 @@ module malchin_kct_tb;
     register_model[5] = 32'h000C_0FFE;
 
     // late response readies
-    settle();
-    axi_bready = 1'b0;
-    fork
-      axi_write(ADDR_QNOISE, 32'h0001_2345, 4'hF, BOTH_TOGETHER, write_response, aborted);
-      begin
-        while (!axi_bvalid) begin
-          @(posedge reg_clk);
-        end
-        repeat (3) @(posedge reg_clk);
-        settle();
-        axi_bready = 1'b1;
-      end
-    join
-    if (aborted || write_response != OKAY) begin
-      fail("write with a late axi_bready was not answered OKAY");
-    end
+    late_bready_write(ADDR_QNOISE, 32'h0001_2345, OKAY);
     register_model[11] = 32'h0001_2345;
     settle();
     axi_rready = 1'b0;
@@ -1479,6 +1489,16 @@ module malchin_kct_tb;
     expect_write(ADDR_CTRL, CTRL_COMMIT, 4'hF, OKAY);
     poll_register(ADDR_STATUS, 32'h20, 32'h20, "the init sweep to start");
     expect_write(ADDR_CLASS_CMD, 32'h0000_0000, 4'hF, SLVERR);
+
+    // init request during the first sweep, which it must not share
+    repeat (SWEEP_CYCLES / 4) @(posedge clk);
+    expect_write(ADDR_CTRL, CTRL_INIT, 4'hF, OKAY);
+    request_cycle = cycle;
+    poll_register(ADDR_STATUS, 32'h22, 32'h0, "the requested init sweep");
+    if (cycle - request_cycle < SWEEP_CYCLES) begin
+      fail($sformatf("an init request made during the first sweep was done after %0d cycles",
+                     cycle - request_cycle));
+    end
     poll_register(ADDR_STATUS, 32'h31, 32'h10, "the commit");
     expect_read(ADDR_CLASS_STATUS, 32'h0, OKAY);
 
@@ -1492,7 +1512,8 @@ module malchin_kct_tb;
     // class accesses between passes
     class_access(63, TAPS - 1, 0, 1'b0);
     class_finish(63, TAPS - 1, 0, 1'b0);
-    class_access(5, 3, 5, 1'b1);
+    expect_write(ADDR_CLASS_TAP, 32'h0000_0503, 4'hF, OKAY);
+    late_bready_write(ADDR_CLASS_CMD, 32'h0000_0105, OKAY);
     class_finish(5, 3, 5, 1'b1);
     class_access(5, 3, 5, 1'b0);
     class_finish(5, 3, 5, 1'b0);
@@ -1536,7 +1557,8 @@ module malchin_kct_tb;
     for (int carrier = 0; carrier < 4; carrier++) begin
       expect_write(ADDR_PILOTS + 12'(4 * carrier), 32'h0000_3FFF, 4'hF, OKAY);
     end
-    commit_configuration();
+    late_bready_write(ADDR_CTRL, CTRL_COMMIT, OKAY);
+    poll_register(ADDR_STATUS, 32'h31, 32'h10, "the commit");
     tag_pilot_from = 0;
     passes_before = tag_passes;
     send_strobes(1, 1'b1);
@@ -1645,6 +1667,22 @@ module malchin_kct_tb;
     if (queue_head != queue_length) begin
       fail($sformatf("%0d observations were not taken", queue_length - queue_head));
     end
+
+    // only CLEAR clears the counters
+    if (start_slot == 0) begin
+      fail("OBS_SKIPPED is 0, so the CTRL writes below cannot show a clear");
+    end
+    expect_write(ADDR_CTRL, 32'h0, 4'hF, OKAY);
+    repeat (8) @(posedge clk);
+    expect_read(ADDR_OBS_SKIPPED, 32'(start_slot), OKAY);
+    commit_configuration();
+    expect_read(ADDR_OBS_SKIPPED, 32'(start_slot), OKAY);
+    expect_write(ADDR_CTRL, CTRL_INIT, 4'hF, OKAY);
+    poll_register(ADDR_STATUS, 32'h22, 32'h0, "the init sweep");
+    expect_read(ADDR_OBS_SKIPPED, 32'(start_slot), OKAY);
+    expect_write(ADDR_CTRL, CTRL_CLEAR, 4'hF, OKAY);
+    poll_register(ADDR_STATUS, 32'h04, 32'h0, "the counter clear");
+    expect_read(ADDR_OBS_SKIPPED, 32'h0, OKAY);
   endtask
 
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data);
@@ -1824,7 +1862,7 @@ module malchin_kct_tb;
     case_name = (stall_mode || throttle_mode) ? "workload" : test_name;
     if (!tag_mode && test_name != "workload" && test_name != "stalls" && test_name != "bank_conflict" &&
         test_name != "errors" && test_name != "extremes" && test_name != "class" && test_name != "core_reset" &&
-        test_name != "reg_reset") begin
+        test_name != "reg_reset" && test_name != "symbols" && test_name != "mantissas") begin
       fail($sformatf("unknown test %s", test_name));
     end
     $display("test %s, clk period %0.5f ns", test_name, period_ns);
