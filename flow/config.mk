@@ -1,0 +1,58 @@
+export DESIGN_NAME = malchin_kct
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+FLOW_VARIANT ?= base
+flow_results := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+
+export NUM_CORES ?= 6
+
+# synthesis
+design_files := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(design_files))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN = 2
+# scan flops go in before the core is sized, so that the utilization counts their area.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_CHANNEL = 5.0
+export MACRO_ROW_HALO = 2.0
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# the global placer leaves a few cells over the macro row, up to 42 um from the nearest row
+# and beyond the legalizer's default reach of 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# the stock rules do not list these hooks, so an edit would not rerun the stage.
+$(flow_results)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
+$(flow_results)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL)
+$(flow_results)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
+$(flow_results)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

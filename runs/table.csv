@@ -1,0 +1,10 @@
+stage,run,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth,first RTL,,,,,,11602,"44,783 cells, Liberty area"
+place,first RTL,-17.6,-73.0,11.1,0,,12323,scan_en to SE
+synth,second RTL,,,,,,11558,"44,286 cells"
+place,second RTL,-48.9,-432.2,11.2,0,,12290,class_step to bank wd
+place,second RTL trial repair,3.3,0.0,,,,12290,"not saved, 8 cells"
+synth,third RTL,,,,,,11512,"43,913 cells"
+floorplan,third RTL,,,,,,12216,"56.4% after taps"
+place,third RTL,-34.3,-85.0,11.1,0,,12262,class_step to bank wd
+place,third RTL trial repair,1.1,0.0,,,,12262,"not saved, 4 cells"

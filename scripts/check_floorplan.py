@@ -1,0 +1,298 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+ROOT = Path(__file__).resolve().parent.parent
+MACRO = "fakeram_256x64"
+MAX_ASPECT = 1.3
+MAX_UTILIZATION = 0.70
+SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
+SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def config_values():
+    values = {}
+    for line in (ROOT / "flow" / "config.mk").read_text().splitlines():
+        match = re.match(r"export\s+(\w+)\s*:?=\s*(.*)$", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def interface_edges():
+    """Port name to (edge, table position) from the port table of the interface manual."""
+    text = (ROOT / "doc" / "interface.rst").read_text()
+    table = text.split("\nPorts\n-----\n", 1)[1].split("\nHandshakes\n", 1)[0]
+    rows = []
+    for line in table.splitlines():
+        if line.startswith("   * -"):
+            rows.append([line[6:].strip()])
+        elif rows and re.match(r"^     -( |$)", line):
+            rows[-1].append(line[6:].strip())
+        elif rows and line.startswith("       "):
+            rows[-1][-1] += " " + line.strip()
+    edges = {}
+    for cells in rows[1:]:
+        for name in re.findall(r"``(\w+)``", cells[0]):
+            edges[name] = (cells[4], len(edges))
+    return edges
+
+
+def box_um(box, dbu):
+    return tuple(value / dbu for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def bank_index(name):
+    match = re.search(r"\[(\d+)\]", name) or re.search(r"(\d+)\D*$", name)
+    return int(match.group(1))
+
+
+def check_outline(block, dbu):
+    core = block.getCoreArea()
+    width = core.dx() / dbu
+    height = core.dy() / dbu
+    aspect = max(width, height) / min(width, height)
+    if aspect > MAX_ASPECT:
+        fail(f"core {width:.2f} x {height:.2f} um has aspect ratio {aspect:.2f}, more than {MAX_ASPECT}")
+    used = sum(
+        inst.getMaster().getWidth() * inst.getMaster().getHeight()
+        for inst in block.getInsts()
+        if inst.getMaster().getType() not in ("CORE_SPACER", "CORE_ANTENNACELL")
+    )
+    utilization = used / (core.dx() * core.dy())
+    print(f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}%")
+    if utilization > MAX_UTILIZATION:
+        fail(f"utilization {100 * utilization:.1f}% is above {100 * MAX_UTILIZATION:.0f}%")
+
+
+def check_macros(block, dbu, config):
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    channel = float(config["MACRO_CHANNEL"])
+    halo = round(float(config["MACRO_ROW_HALO"]) * dbu)
+    row_height = block.getRows()[0].getSite().getHeight()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO]
+    if not macros:
+        fail(f"no {MACRO} instance")
+        return []
+    macros.sort(key=lambda inst: bank_index(inst.getName()))
+
+    for inst in macros:
+        box = inst.getBBox()
+        if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+            fail(f"{inst.getName()} is not fixed")
+        if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMin() < core.yMin() or box.yMax() > core.yMax():
+            fail(f"{inst.getName()} at {box_um(box, dbu)} is outside the core")
+        if not (die.xMin() <= box.xMin() and box.xMax() <= die.xMax() and die.yMin() <= box.yMin() and box.yMax() <= die.yMax()):
+            fail(f"{inst.getName()} is outside the die")
+        grid = block.getTech().getManufacturingGrid()
+        origin = inst.getOrigin()
+        if origin[0] % grid or origin[1] % grid:
+            fail(f"{inst.getName()} is off the manufacturing grid")
+    for first, inst in enumerate(macros):
+        for other in macros[first + 1:]:
+            if overlaps(inst.getBBox(), other.getBBox()):
+                fail(f"{inst.getName()} overlaps {other.getName()}")
+
+    north = [inst for inst in macros if core.yMax() - inst.getBBox().yMax() < row_height]
+    south = [inst for inst in macros if inst.getBBox().yMin() - core.yMin() < row_height]
+    for inst in macros:
+        if inst not in north and inst not in south:
+            fail(f"{inst.getName()} at {box_um(inst.getBBox(), dbu)} is not flush with the north or south core edge")
+    width = macros[0].getMaster().getWidth()
+    pair_width = 2 * width + round(channel * dbu)
+    north_pairs = min(4, (core.dx() - 2 * halo) // pair_width)
+    if len(north) != min(len(macros), 2 * north_pairs):
+        fail(f"{len(north)} macros in the north row, where {north_pairs} pairs fit")
+
+    for row, orientations in ((north, ("MY", "R0")), (south, ("R180", "MX"))):
+        if [inst.getName() for inst in row] != [inst.getName() for inst in sorted(row, key=lambda inst: inst.getBBox().xMin())]:
+            fail("macros do not stand in bank order from west to east")
+        for position, inst in enumerate(row):
+            paired = position % 2 == 1 or position + 1 < len(row)
+            expected = orientations[position % 2] if paired else orientations[1]
+            if inst.getOrient() != expected:
+                fail(f"{inst.getName()} is {inst.getOrient()}, expected {expected}")
+        for position in range(0, len(row) - 1):
+            gap = (row[position + 1].getBBox().xMin() - row[position].getBBox().xMax()) / dbu
+            if position % 2 == 0 and abs(gap - channel) > 0.1 * channel:
+                fail(f"channel between {row[position].getName()} and {row[position + 1].getName()} is {gap:.3f} um, expected {channel}")
+            if position % 2 == 1 and not 0 <= gap < 1.0:
+                fail(f"{row[position].getName()} and {row[position + 1].getName()} are not back to back ({gap:.3f} um apart)")
+
+    keepouts = []
+    for inst in macros:
+        box = inst.getBBox()
+        keepouts.append((inst.getName(), odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)))
+    for row in (north, south):
+        for position in range(0, len(row) - 1, 2):
+            left, right = row[position].getBBox(), row[position + 1].getBBox()
+            channel_box = odb.Rect(left.xMax(), left.yMin() - halo, right.xMin(), left.yMax() + halo)
+            keepouts.append((f"channel of {row[position].getName()}", channel_box))
+    return keepouts
+
+
+def check_keepouts(block, dbu, keepouts):
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    for name, area in keepouts:
+        inside = [inst.getName() for inst in cells if overlaps(inst.getBBox(), area)]
+        if inside:
+            fail(f"{len(inside)} cells inside the keep-out of {name}, such as {inside[0]}")
+        for row in block.getRows():
+            if overlaps(row.getBBox(), area):
+                fail(f"row {row.getName()} runs into the keep-out of {name}")
+                break
+
+
+def check_pins(block, dbu, config):
+    die = block.getDieArea()
+    edges = interface_edges()
+    seen = set()
+    along = {"west": [], "east": [], "south": []}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        net = bterm.getNet()
+        if net and net.getSigType() in ("POWER", "GROUND"):
+            continue
+        port = re.sub(r"\[\d+\]$", "", name)
+        seen.add(port)
+        if port not in edges:
+            fail(f"port {name} is not in the interface manual")
+            continue
+        expected, order = edges[port]
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            fail(f"pin {name} is not placed")
+            continue
+        box = boxes[0]
+        layer = box.getTechLayer().getName()
+        if box.xMin() == die.xMin():
+            side = "west"
+        elif box.xMax() == die.xMax():
+            side = "east"
+        elif box.yMin() == die.yMin():
+            side = "south"
+        else:
+            side = "north"
+        if side != expected:
+            fail(f"pin {name} is on the {side} edge, expected {expected}")
+            continue
+        if layer not in SIDE_LAYERS[side]:
+            fail(f"pin {name} is on {layer}, expected one of {sorted(SIDE_LAYERS[side])}")
+        if layer not in SIGNAL_LAYERS:
+            fail(f"pin {name} is on {layer}, above the signal layers")
+        bit = re.search(r"\[(\d+)\]$", name)
+        position = -box.yMin() if side in ("west", "east") else box.xMin()
+        along[side].append((position, order, int(bit.group(1)) if bit else 0, name))
+    for port in edges:
+        if port not in seen:
+            fail(f"port {port} of the interface manual is missing")
+    for side, pins in along.items():
+        pins.sort()
+        for first, second in zip(pins, pins[1:]):
+            if first[1:3] > second[1:3]:
+                fail(f"pins {first[3]} and {second[3]} on the {side} edge are out of interface order")
+                break
+
+    if config.get("MAX_ROUTING_LAYER") != "M7":
+        fail(f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, expected M7")
+    if config.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS:
+        fail(f"MIN_ROUTING_LAYER is {config.get('MIN_ROUTING_LAYER')}, outside M1 to M7")
+    for supply in ("VDD", "VSS"):
+        net = block.findNet(supply)
+        layers = {box.getTechLayer().getName() for bterm in (net.getBTerms() if net else []) for pin in bterm.getBPins() for box in pin.getBoxes()}
+        if layers != {"M9"}:
+            fail(f"supply {supply} has pins on {sorted(layers) or 'no layer'}, expected M9")
+
+
+def driven_by_port(net, port, seen=None):
+    """True when the net is the port's own net or hangs off it through buffers."""
+    seen = seen or set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
+def check_scan(block):
+    enable_nets = {}
+    scan_flops = 0
+    off_enable = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if re.match(r"(DFF|ASYNC_DFF)", master):
+            fail(f"flop {inst.getName()} ({master}) is not a scan flop")
+        elif master.startswith("SDF"):
+            scan_flops += 1
+            net = inst.findITerm("SE").getNet()
+            if net is None:
+                off_enable.append(inst.getName())
+                continue
+            if net.getName() not in enable_nets:
+                enable_nets[net.getName()] = driven_by_port(net, "scan_en")
+            if not enable_nets[net.getName()]:
+                off_enable.append(inst.getName())
+            if inst.findITerm("SI").getNet() is None:
+                fail(f"scan flop {inst.getName()} has SI open")
+    print(f"{scan_flops} scan flops")
+    if scan_flops == 0:
+        fail("no scan flop in the design")
+    if off_enable:
+        fail(f"{len(off_enable)} scan flops have SE off scan_en, such as {off_enable[0]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb")
+    parser.add_argument("--move-macro", action="store_true", help="shift bank 0 by 10 um before checking")
+    args = parser.parse_args()
+
+    db = odb.read_db(odb.dbDatabase.create(), args.odb)
+    if db is None:
+        print(f"FAIL cannot read {args.odb}")
+        return 1
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    config = config_values()
+
+    if args.move_macro:
+        bank = min((inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO), key=lambda inst: bank_index(inst.getName()))
+        x, y = bank.getOrigin()
+        bank.setPlacementStatus("PLACED")
+        bank.setOrigin(x + 10 * dbu, y)
+        bank.setPlacementStatus("FIRM")
+        print(f"moved {bank.getName()} by 10 um to the east")
+
+    check_outline(block, dbu)
+    keepouts = check_macros(block, dbu, config)
+    check_keepouts(block, dbu, keepouts)
+    check_pins(block, dbu, config)
+    check_scan(block)
+
+    if failures:
+        print(f"floorplan check failed: {len(failures)} problems")
+        return 1
+    print("floorplan check passed")
+    return 0
+
+
+sys.exit(main())
