@@ -31,3 +31,30 @@ reason = "scan chains are stitched after placement, and scan_en is held low in t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk and reg_clk trees"
+
+# the chip bumps over the block, printed by scripts/bump_sites.py from the integration notes
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = [
+  ["M9", 28.052, 34.000], ["M9", 28.052, 40.000], ["M9", 28.052, 46.000], ["M9", 28.052, 74.000],
+  ["M9", 28.052, 80.000], ["M9", 28.052, 86.000], ["M9", 28.052, 114.000], ["M9", 28.052, 120.000],
+  ["M9", 28.052, 126.000], ["M9", 68.052, 34.000], ["M9", 68.052, 40.000], ["M9", 68.052, 46.000],
+  ["M9", 68.052, 74.000], ["M9", 68.052, 80.000], ["M9", 68.052, 86.000], ["M9", 68.052, 114.000],
+  ["M9", 68.052, 120.000], ["M9", 68.052, 126.000], ["M9", 108.052, 34.000], ["M9", 108.052, 40.000],
+  ["M9", 108.052, 46.000], ["M9", 108.052, 74.000], ["M9", 108.052, 80.000], ["M9", 108.052, 86.000],
+  ["M9", 108.052, 114.000], ["M9", 108.052, 120.000], ["M9", 108.052, 126.000], ["M9", 148.052, 34.000],
+  ["M9", 148.052, 40.000], ["M9", 148.052, 46.000], ["M9", 148.052, 74.000], ["M9", 148.052, 80.000],
+  ["M9", 148.052, 86.000], ["M9", 148.052, 114.000], ["M9", 148.052, 120.000], ["M9", 148.052, 126.000],
+]
+sources.VSS = [
+  ["M9", 8.052, 14.000], ["M9", 8.052, 20.000], ["M9", 8.052, 26.000], ["M9", 8.052, 54.000],
+  ["M9", 8.052, 60.000], ["M9", 8.052, 66.000], ["M9", 8.052, 94.000], ["M9", 8.052, 100.000],
+  ["M9", 8.052, 106.000], ["M9", 48.052, 14.000], ["M9", 48.052, 20.000], ["M9", 48.052, 26.000],
+  ["M9", 48.052, 54.000], ["M9", 48.052, 60.000], ["M9", 48.052, 66.000], ["M9", 48.052, 94.000],
+  ["M9", 48.052, 100.000], ["M9", 48.052, 106.000], ["M9", 88.052, 14.000], ["M9", 88.052, 20.000],
+  ["M9", 88.052, 26.000], ["M9", 88.052, 54.000], ["M9", 88.052, 60.000], ["M9", 88.052, 66.000],
+  ["M9", 88.052, 94.000], ["M9", 88.052, 100.000], ["M9", 88.052, 106.000], ["M9", 128.052, 14.000],
+  ["M9", 128.052, 20.000], ["M9", 128.052, 26.000], ["M9", 128.052, 54.000], ["M9", 128.052, 60.000],
+  ["M9", 128.052, 66.000], ["M9", 128.052, 94.000], ["M9", 128.052, 100.000], ["M9", 128.052, 106.000],
+]
