@@ -3,7 +3,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 project=$(cd "$here/../.." && pwd)
-build=${SCAN_BUILD:-/var/cache/malchin_kct/scan_build}
+build=${SCAN_BUILD:-$project/build/tests/scan}
 start=${START_ODB:-$project/build/flow/results/asap7/malchin_kct/base/3_3_place_gp.odb}
 libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 broken=0
