@@ -456,9 +456,12 @@ and estimate FIFO at the east beside their pins. The register port and ``cfg_act
 the AXI pins. Pins are placed by script on the edges given in the interface manual, in interface order, on M4 and M6
 on the west and east edges and on M5 and M7 on the south edge.
 
-The planned size gives about 7,000 um2 of standard cells and 5,618 um2 of macros. At the starting utilization of 56%
-the core is about 22,500 um2, for example 168.5 x 134 um, an aspect ratio of 1.26. The first synthesis replaces these
-estimates, and the outline is fixed at RTL freeze.
+The first estimate was about 50,000 instances and 7,000 um2 of standard cells, with 5,618 um2 of macros. The
+synthesized design has 43,913 cells (7,150 of them flops) and 6,008 um2 of standard cells, and this is the corrected
+planned size. ``TAPS`` stays at 32. A larger value would add macros and pass time but changes the logic by under 1%,
+because only the tap index widens, so no legal value comes nearer the first estimate. At the starting utilization
+of 56%, counted with the scan flops, the core is 164.59 x 131.49 um, an aspect ratio of 1.25, inside a die of
+168.67 x 135.73 um. The outline is fixed at RTL freeze.
 
 Power grid
 ----------
