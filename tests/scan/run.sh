@@ -38,13 +38,26 @@ if [ ! -f "$start" ]; then
   failed=$((failed + 1))
   finish
 fi
-cp "$start" "$build/start.odb"
-if ! SCAN_BUILD=$build PROJECT_DIR=$project RESULTS_DIR=$build \
-    openroad -no_splash -threads 2 -exit "$here/stitch.tcl" > "$build/stitch.log" 2>&1; then
-  step_failed "stitching" "$build/stitch.log"
-  finish
+# the flow stitches after global placement, and then its placed database and chain file are checked as they are
+flow_results=$(dirname "$start")
+if [ -z "${START_ODB:-}" ] && [ -f "$flow_results/scan_chains.json" ] && [ -f "$flow_results/3_place.odb" ]; then
+  cp "$flow_results/scan_chains.json" "$build/scan_chains.json"
+  printf 'read_db %s\nwrite_db %s\nwrite_verilog %s\n' "$flow_results/3_place.odb" "$build/stitched.odb" \
+    "$build/stitched.v" > "$build/export.tcl"
+  if ! openroad -no_splash -threads 2 -exit "$build/export.tcl" > "$build/stitch.log" 2>&1; then
+    step_failed "reading the flow's stitched database" "$build/stitch.log"
+    finish
+  fi
+  echo "INFO chains stitched by the flow, $flow_results/3_place.odb"
+else
+  cp "$start" "$build/start.odb"
+  if ! SCAN_BUILD=$build PROJECT_DIR=$project RESULTS_DIR=$build \
+      openroad -no_splash -threads 2 -exit "$here/stitch.tcl" > "$build/stitch.log" 2>&1; then
+    step_failed "stitching" "$build/stitch.log"
+    finish
+  fi
+  grep -E 'FLW-0935|max displacement' "$build/stitch.log"
 fi
-grep -E 'FLW-0935|max displacement' "$build/stitch.log"
 
 # structure
 openroad -no_splash -threads 2 -python -exit "$here/check_chains.py" \

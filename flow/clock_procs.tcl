@@ -1,0 +1,79 @@
+proc late_arrival { pin_name } {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+proc mean_late_arrival { pin_names } {
+  set total 0.0
+  foreach pin_name $pin_names {
+    set total [expr { $total + [late_arrival $pin_name] }]
+  }
+  return [expr { $total / [llength $pin_names] }]
+}
+
+# the database escapes the brackets in instance names, the timer does not
+proc sta_name { name } {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} [sta_name $name]]
+}
+
+proc db_pin { pin_name } {
+  set inst [[ord::get_db_block] findInst [db_name [file dirname $pin_name]]]
+  return [$inst findITerm [file tail $pin_name]]
+}
+
+# registers only, the macros left out
+proc register_clock_pins { } {
+  set macros [macro_names]
+  set pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if { [file dirname $name] ni $macros } {
+      dict set pins $name 1
+    }
+  }
+  return $pins
+}
+
+# register clock pins that launch into the macro's inputs
+proc access_pins { macro_name registers } {
+  set inputs [get_pins -of_objects [sta::find_instance $macro_name] -filter "direction == input"]
+  set found {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    set name [get_full_name $pin]
+    if { [dict exists $registers $name] } {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# register clock pins on paths between two clocks, launching and capturing
+proc crossing_pins { from to registers } {
+  set launch {}
+  set capture {}
+  foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set start [file dirname [get_full_name [get_property $path_end startpoint]]]/CLK
+    if { [dict exists $registers $start] } {
+      lappend launch $start
+    }
+    set end_clock [file dirname [get_full_name [get_property $path_end endpoint]]]/CLK
+    if { [dict exists $registers $end_clock] } {
+      lappend capture $end_clock
+    }
+  }
+  return [list [lsort -unique $launch] [lsort -unique $capture]]
+}
+
+proc macro_names { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend names [sta_name [$inst getName]]
+    }
+  }
+  return $names
+}

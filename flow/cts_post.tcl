@@ -1,0 +1,210 @@
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# driver of a tree net and the net above it, through buffers and clock gates
+proc tree_step { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        return [list [[$inst findITerm A] getNet] buffer [sta_name [$inst getName]]/[[$iterm getMTerm] getName]]
+      }
+      if { [string match ICG* $master] } {
+        return [list [[$inst findITerm CLK] getNet] gate [sta_name [$inst getName]]/[[$iterm getMTerm] getName]]
+      }
+      return {}
+    }
+  }
+  return {}
+}
+
+# a buffer of the clock tree, by hand, so that its name and its place are known
+proc add_buffer { name input_net location { master_name BUFx4_ASAP7_75t_L } } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  move_buffer $buffer $location
+  return $buffer
+}
+
+proc move_buffer { buffer location } {
+  $buffer setLocation {*}[lmap value $location { ord::microns_to_dbu $value }]
+  $buffer setPlacementStatus PLACED
+}
+
+proc db_location { object } {
+  set box [$object getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+# a new stage between a driver's net and all its loads
+proc add_stage { name net location } {
+  set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  set buffer [add_buffer $name $net $location]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  return $buffer
+}
+
+set registers [register_clock_pins]
+
+# macro clocks
+# each macro gets a branch of its own from the tree of its access registers, MACRO_CLOCK_LEAD ahead of their mean.
+# the branch starts on the ungated net with the closest arrival and is lengthened by delay stages.
+# the port net itself is left out, because a branch from the port would load the whole tree with its wire.
+set lead $::env(MACRO_CLOCK_LEAD)
+set branch_delay 30.0
+set macros {}
+set macro_index 0
+foreach {db_macro_name original_net} $::macro_clock_nets {
+  set macro [$block findInst $db_macro_name]
+  set macro_name [sta_name $db_macro_name]
+  set access_pins [access_pins $macro_name $registers]
+  if { [llength $access_pins] == 0 } {
+    utl::error FLW 942 "no access register found for $macro_name"
+  }
+  set target [expr { [mean_late_arrival $access_pins] - $lead }]
+
+  # leaf net shared by the most access registers
+  set leaf_count [dict create]
+  foreach name $access_pins {
+    dict incr leaf_count [[[db_pin $name] getNet] getName]
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+
+  # nets above the last clock gate carry the ungated clock, as the original net did
+  set candidates {}
+  set net [$block findNet $leaf]
+  while { 1 } {
+    set step [tree_step $net]
+    if { $step == {} } {
+      set root_net $net
+      break
+    }
+    lassign $step above kind driver_pin
+    if { $kind == "gate" } {
+      set candidates {}
+    } else {
+      lappend candidates [list $net [late_arrival $driver_pin] [db_location [[db_pin $driver_pin] getInst]]]
+    }
+    set net $above
+  }
+  set original_root [$block findNet $original_net]
+  while { [set step [tree_step $original_root]] != {} && [lindex $step 1] == "buffer" } {
+    set original_root [lindex $step 0]
+  }
+  if { [$root_net getName] != [$original_root getName] } {
+    utl::error FLW 943 "$macro_name was on [$original_root getName], its access registers are under [$root_net getName]"
+  }
+
+  set index 0
+  for { set position 0 } { $position < [llength $candidates] } { incr position } {
+    set error [expr { abs([lindex $candidates $position 1] + $branch_delay - $target) }]
+    if { $error < abs([lindex $candidates $index 1] + $branch_delay - $target) } {
+      set index $position
+    }
+  }
+  set buffer [add_buffer macro_clock_$macro_index [lindex $candidates $index 0] [lindex $candidates $index 2] \
+    BUFx12_ASAP7_75t_L]
+  [$macro findITerm clk] connect [[$buffer findITerm Y] getNet]
+  lappend macros [dict create name $macro_name inst $macro access $access_pins target $target \
+    candidates $candidates index $index buffer $buffer stages 0 moves 0 done 0]
+  incr macro_index
+}
+
+# rounds of one estimate each
+for { set round 0 } { $round < 4 } { incr round } {
+  estimate_parasitics -placement
+  set changed 0
+  set updated {}
+  foreach entry $macros {
+    dict with entry {
+      set arrival [late_arrival $name/clk]
+      set target [expr { [mean_late_arrival $access] - $lead }]
+      if { !$done && $arrival < $target - 10 } {
+        set pin_location [db_location [$inst findITerm clk]]
+        add_stage [$buffer getName]_delay_$stages [[$inst findITerm clk] getNet] $pin_location
+        incr stages
+        set changed 1
+      } elseif { !$done && $arrival > $target + 10 && $stages == 0 && $moves == 0
+                 && $index + 1 < [llength $candidates] } {
+        incr index
+        incr moves
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $candidates $index 0]
+        move_buffer $buffer [lindex $candidates $index 2]
+        set changed 1
+      } else {
+        set done 1
+      }
+    }
+    lappend updated $entry
+  }
+  set macros $updated
+  if { !$changed } {
+    break
+  }
+}
+estimate_parasitics -placement
+foreach entry $macros {
+  dict with entry {
+    set access_mean [mean_late_arrival $access]
+    set arrival [late_arrival $name/clk]
+    utl::info FLW 944 [format "%s from %s with %d delay stages: access registers %.1f ps, macro %.1f ps, lead %.1f ps" \
+      $name [[lindex $candidates $index 0] getName] $stages $access_mean $arrival [expr { $access_mean - $arrival }]]
+  }
+}
+
+# reg_clk against clk
+# delay stages behind the reg_clk port bring its registers to the mean clk latency of the crossing registers
+lassign [crossing_pins clk reg_clk $registers] clk_launch reg_clk_capture
+lassign [crossing_pins reg_clk clk $registers] reg_clk_launch clk_capture
+set clk_pins [lsort -unique [concat $clk_launch $clk_capture]]
+set reg_clk_pins [lsort -unique [concat $reg_clk_launch $reg_clk_capture]]
+if { [llength $clk_pins] == 0 || [llength $reg_clk_pins] == 0 } {
+  utl::error FLW 945 "no register found between clk and reg_clk"
+}
+set clk_mean [mean_late_arrival $clk_pins]
+set reg_clk_before [mean_late_arrival $reg_clk_pins]
+set reg_clk_mean $reg_clk_before
+set port [$block findBTerm reg_clk]
+set location [list [lindex [db_location $port] 0] [ord::dbu_to_microns [[$block getCoreArea] yMin]]]
+set stage_delay 0.0
+for { set stage 0 } { $stage < 12 && $clk_mean - $reg_clk_mean > max(5.0, $stage_delay / 2) } { incr stage } {
+  add_stage reg_clk_delay_$stage [$port getNet] $location
+  estimate_parasitics -placement
+  set mean [mean_late_arrival $reg_clk_pins]
+  set stage_delay [expr { $mean - $reg_clk_mean }]
+  set reg_clk_mean $mean
+}
+utl::info FLW 946 [format "crossing registers: clk %d at %.1f ps, reg_clk %d at %.1f ps after %d delay stages, %.1f ps before" \
+  [llength $clk_pins] $clk_mean [llength $reg_clk_pins] $reg_clk_mean $stage $reg_clk_before]
+
+# constraints again, against the built tree
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_out is gated by scan_en, so this port-to-port path exists only in shift mode, which has its own budget.
+# With both functional port delays (1,020 ps in a 1,017 ps period) it can't be met, and the repair would chase it.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+estimate_parasitics -placement
+
+# timing repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
