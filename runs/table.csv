@@ -8,3 +8,7 @@ synth,third RTL,,,,,,11512,"43,913 cells"
 floorplan,third RTL,,,,,,12216,"56.4% after taps"
 place,third RTL,-34.3,-85.0,11.1,0,,12262,class_step to bank wd
 place,third RTL trial repair,1.1,0.0,,,,12262,"not saved, 4 cells"
+place,scan stitched,-40.5,,,0,,12265,scan_en to scan_out -487.2 before false path
+cts,scan stitched,0.1,0.0,2.1,,,,"3,486 hold buffers, SS and FF"
+grt,scan stitched,-2.5,,,0,,12895,"340,705 um"
+route,scan stitched,-29.9,-623.9,-34.4,,0,,"extracted, SS alone; FF hold -15.3"
