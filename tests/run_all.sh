@@ -24,6 +24,26 @@ step() {
   fi
 }
 
+# A bad input must make the check fail with its own message. An exit status alone is not enough, because a
+# crash or a missing file also gives one.
+fails_with() {
+  local expected=$1
+  shift
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  printf '%s\n' "$output"
+  if [ "$status" -eq 0 ]; then
+    echo "expected a failure, the check passed"
+    return 1
+  fi
+  if ! grep -qF -- "$expected" <<<"$output"; then
+    echo "exit $status, but no line with: $expected"
+    return 1
+  fi
+  echo "failed as expected: $(grep -F -m 1 -- "$expected" <<<"$output")"
+}
+
 placed=build/flow/results/asap7/malchin_kct/base/3_place.odb
 netlist=build/flow/results/asap7/malchin_kct/base/1_2_yosys.v
 
@@ -34,6 +54,7 @@ step model_self_test python3 model/kct_model.py --self-test
 step elaborate tests/taps/elaborate.sh
 step taps28 tests/taps/run.sh
 step xprop tests/xprop/run.sh
+step xprop_no_reset fails_with "FAIL est_valid unknown" tests/xprop/no_reset.sh
 step unit_datapath tests/units/dp_datapath.sh
 step unit_scheduler tests/units/core_sched.sh
 
@@ -41,7 +62,10 @@ step unit_scheduler tests/units/core_sched.sh
 step flow make ci-flow
 step signoff_early signoff run signoff/malchin_kct.toml --early "$placed" -j 8 --out build/ci/signoff_early
 step vt_share python3 scripts/check_vt.py "$netlist"
+step vt_share_limit fails_with "FAIL SLVT share" python3 scripts/check_vt.py --limit 5 "$netlist"
 step utilization python3 scripts/check_utilization.py --start-utilization 56 "$placed"
+step utilization_aspect fails_with "FAIL aspect ratio" \
+  python3 scripts/check_utilization.py --start-utilization 56 --aspect-limit 1.1 "$placed"
 step scan_shift tests/scan/run.sh
 
 echo "$passed passed, $failed failed"

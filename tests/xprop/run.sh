@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/tests/xprop
+build=${XPROP_BUILD:-build/tests/xprop}
 mkdir -p "$build"
 passed=0
 failed=0
