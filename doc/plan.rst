@@ -458,10 +458,12 @@ on the west and east edges and on M5 and M7 on the south edge.
 
 The first estimate was about 50,000 instances and 7,000 um2 of standard cells, with 5,618 um2 of macros. The
 synthesized design has 43,913 cells (7,150 of them flops) and 6,008 um2 of standard cells, and this is the corrected
-planned size at 32 taps. A generic Yosys synthesis (technology-independent gates) gave 450,943 gates at 32 taps and
-552,958 at 40, because the bank registers, the read mux and the tags grow with ``TAPS``, so 36 taps may come nearer
-the first estimate. That has not been checked with the ASAP7 flow, and ``TAPS`` stays at 32 until it is. At the starting utilization
-of 56%, counted with the scan flops, the core is 164.59 x 131.49 um, an aspect ratio of 1.25, inside a die of
+planned size at 32 taps. A generic Yosys synthesis had suggested that 36 taps might come nearer the first
+estimate, but the ASAP7 synthesis of the flow grows far less: 45,048 cells (12,352 um2 with nine macros) at 36 taps
+and 45,885 cells (13,122 um2 with ten macros) at 40. Each further four taps adds a bank, which is most of the added
+area, and about 2.5% more standard cells. No legal ``TAPS`` reaches 50,000 cells at synthesis, so ``TAPS`` stays at
+32. These counts come from ``make synth`` with ``VERILOG_TOP_PARAMS="TAPS 36"`` (and 40) on the RTL of commit
+580b26c. At the starting utilization of 56%, counted with the scan flops, the core is 164.59 x 131.49 um, an aspect ratio of 1.25, inside a die of
 168.67 x 135.73 um. The outline is fixed at RTL freeze.
 
 Power grid
