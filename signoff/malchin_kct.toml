@@ -4,9 +4,13 @@ design = "design.json"
 # reg_clk is an edge-aligned divide-by-two of clk, supplied by the chip and timed with it
 related_clocks = [["clk", "reg_clk"]]
 
+# -D stage=3_place judges the logic of an earlier database while the flow runs
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/malchin_kct/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/malchin_kct/base/6_final.odb"
+odb = "build/flow/results/asap7/malchin_kct/base/$stage.odb"
 gds = "build/flow/results/asap7/malchin_kct/base/6_final.gds"
 
 [[macro]]
@@ -31,6 +35,16 @@ reason = "scan chains are stitched after placement, and scan_en is held low in t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk and reg_clk trees"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words and the two low address bits are ignored, as the interface manual states"
 
 # the chip bumps over the block, printed by scripts/bump_sites.py from the integration notes
 [power]
