@@ -82,3 +82,11 @@ set_input_delay {*}$reg_clk_arrival -min 0 $register_inputs
 set_input_delay {*}$reg_clk_arrival -max 1000 $register_inputs
 set_output_delay {*}$reg_clk_arrival -min 0 $register_outputs
 set_output_delay {*}$reg_clk_arrival -max 1000 $register_outputs
+
+# Flow only: sign-off holds scan_en at 0 in the functional mode and times its paths in the shift mode at 10 ns.
+# Left free in the flow for the hold repair of the shift paths, scan_en would otherwise be timed for setup at the
+# functional period: to the clock gates' and flops' SE pins, and to scan_out, whose AND gate with scan_en makes a
+# port-to-port path of 510 + 510 ps in a 1,017 ps period. Its hold stays timed.
+if {![info exists ::SIGNOFF_MODE]} {
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -77,3 +77,10 @@ proc macro_names { } {
   }
   return $names
 }
+
+# clk and reg_clk register clock pins on paths between the two clocks
+proc crossing_registers { registers } {
+  lassign [crossing_pins clk reg_clk $registers] clk_launch reg_clk_capture
+  lassign [crossing_pins reg_clk clk $registers] reg_clk_launch clk_capture
+  return [list [lsort -unique [concat $clk_launch $clk_capture]] [lsort -unique [concat $reg_clk_launch $reg_clk_capture]]]
+}

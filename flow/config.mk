@@ -5,8 +5,9 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 FLOW_DIR := $(PROJECT_DIR)/flow
 FLOW_VARIANT ?= base
 flow_results := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+flow_logs := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 
 # synthesis
 design_files := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
@@ -24,6 +25,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# corners for placement and later
+# the macro has only its typical view, which is read at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # floorplan
 export CORE_UTILIZATION = 56
@@ -51,8 +59,43 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
+# scan stitching
+# chains are stitched by location after global placement, before resizing.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # the stock rules do not list these hooks, so an edit would not rerun the stage.
 $(flow_results)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(flow_results)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL)
 $(flow_results)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
+$(flow_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(flow_results)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+# the stock repair runs before the hook has rebuilt the port budgets on the tree, so it is skipped
+# and the hook repairs instead. SDC_FILE is no longer set when the hook runs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# ps the macros are clocked ahead of their access registers, for their hold at every corner
+export MACRO_CLOCK_LEAD = 80
+# ps the reg_clk crossing registers are set ahead of the clk mean on placement estimates. Extracted after
+# routing, the clk tree came out 23 ps faster than estimated while the lumped reg_clk delay stages did not.
+export REG_CLK_ESTIMATE_LEAD = 25
+
+# timing repair, ps
+# A hold margin of 12 ps took the hold buffers from 3,486 to 7,095, half of them on scan inputs, so the
+# margin stays at 5 and the few misses after extraction are left to the ECO.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# finishing
+# M8 and M9 get resistances in the final report session, for the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+
+$(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE)
+$(flow_logs)/6_report.log: $(PRE_FINAL_REPORT_TCL)

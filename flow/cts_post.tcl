@@ -167,10 +167,7 @@ foreach entry $macros {
 
 # reg_clk against clk
 # delay stages behind the reg_clk port bring its registers to the mean clk latency of the crossing registers
-lassign [crossing_pins clk reg_clk $registers] clk_launch reg_clk_capture
-lassign [crossing_pins reg_clk clk $registers] reg_clk_launch clk_capture
-set clk_pins [lsort -unique [concat $clk_launch $clk_capture]]
-set reg_clk_pins [lsort -unique [concat $reg_clk_launch $reg_clk_capture]]
+lassign [crossing_registers $registers] clk_pins reg_clk_pins
 if { [llength $clk_pins] == 0 || [llength $reg_clk_pins] == 0 } {
   utl::error FLW 945 "no register found between clk and reg_clk"
 }
@@ -179,25 +176,23 @@ set reg_clk_before [mean_late_arrival $reg_clk_pins]
 set reg_clk_mean $reg_clk_before
 set port [$block findBTerm reg_clk]
 set location [list [lindex [db_location $port] 0] [ord::dbu_to_microns [[$block getCoreArea] yMin]]]
+set target [expr { $clk_mean - $::env(REG_CLK_ESTIMATE_LEAD) }]
 set stage_delay 0.0
-for { set stage 0 } { $stage < 12 && $clk_mean - $reg_clk_mean > max(5.0, $stage_delay / 2) } { incr stage } {
+for { set stage 0 } { $stage < 12 && $target - $reg_clk_mean > max(5.0, $stage_delay / 2) } { incr stage } {
   add_stage reg_clk_delay_$stage [$port getNet] $location
   estimate_parasitics -placement
   set mean [mean_late_arrival $reg_clk_pins]
   set stage_delay [expr { $mean - $reg_clk_mean }]
   set reg_clk_mean $mean
 }
-utl::info FLW 946 [format "crossing registers: clk %d at %.1f ps, reg_clk %d at %.1f ps after %d delay stages, %.1f ps before" \
-  [llength $clk_pins] $clk_mean [llength $reg_clk_pins] $reg_clk_mean $stage $reg_clk_before]
+utl::info FLW 946 [format "crossing registers: clk %d at %.1f ps, reg_clk %d at %.1f ps (target %.1f) after %d delay stages, %.1f ps before" \
+  [llength $clk_pins] $clk_mean [llength $reg_clk_pins] $reg_clk_mean $target $stage $reg_clk_before]
 
 # constraints again, against the built tree
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_out is gated by scan_en, so this port-to-port path exists only in shift mode, which has its own budget.
-# With both functional port delays (1,020 ps in a 1,017 ps period) it can't be met, and the repair would chase it.
-set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 estimate_parasitics -placement
 
 # timing repair

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOCK_REPORT_ODB) $::env(CLOCK_REPORT_SDC)
-source $::env(PROJECT_DIR)/flow/clock_procs.tcl
+source [file join [file dirname [info script]] .. flow clock_procs.tcl]
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty CLOCK_REPORT_SPEF] } {
   read_spef $::env(CLOCK_REPORT_SPEF)
@@ -15,11 +15,9 @@ if { [llength $::env(CORNERS)] != 1 } {
 }
 
 # insertion delay and skew by clock
-foreach clock {clk reg_clk} {
-  report_clock_latency -clocks $clock -digits 1
-  report_clock_skew -setup -clocks $clock -digits 1
-  report_clock_skew -hold -clocks $clock -digits 1
-}
+report_clock_latency -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
 
 # macros against their access registers
 set registers [register_clock_pins]
@@ -31,10 +29,7 @@ foreach macro_name [macro_names] {
 }
 
 # registers between the two clocks
-lassign [crossing_pins clk reg_clk $registers] clk_launch reg_clk_capture
-lassign [crossing_pins reg_clk clk $registers] reg_clk_launch clk_capture
-set clk_pins [lsort -unique [concat $clk_launch $clk_capture]]
-set reg_clk_pins [lsort -unique [concat $reg_clk_launch $reg_clk_capture]]
+lassign [crossing_registers $registers] clk_pins reg_clk_pins
 set clk_mean [mean_late_arrival $clk_pins]
 set reg_clk_mean [mean_late_arrival $reg_clk_pins]
 puts [format "CLOCK %s crossing clk %d registers %.1f reg_clk %d registers %.1f difference %.1f" $corner \

@@ -1,0 +1,163 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] clock_procs.tcl]
+set block [ord::get_db_block]
+
+# constraints against the built tree
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Nets that the ECO changes get placement estimates, the rest keep their extracted parasitics. The SPEF was
+# written by flow/extract.tcl in a session of its own.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+utl::info FLW 950 "before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# connectivity and placement of every routed signal net, to find the nets that the ECO touches
+proc net_state { net } {
+  set state {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend state "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend state [$bterm getName]
+  }
+  return [lsort $state]
+}
+
+# Global routing in this session rewrites the guides of nets that keep their wires, and the detailed router
+# then finds their pins outside the guides (DRT-0206). Those nets get their own guides back before routing.
+proc net_guides { net } {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+set routed_nets [dict create]
+set routed_guides [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    dict set routed_nets [$net getName] [net_state $net]
+    dict set routed_guides [$net getName] [net_guides $net]
+  }
+}
+
+global_route -start_incremental
+
+# reg_clk against clk
+# The delay stages behind the reg_clk port were set on placement estimates. Extracted, the clk tree comes out
+# faster while the lumped stages do not, so stages are taken off here on extracted parasitics.
+set registers [register_clock_pins]
+lassign [crossing_registers $registers] clk_pins reg_clk_pins
+if { [llength $clk_pins] == 0 || [llength $reg_clk_pins] == 0 } {
+  utl::error FLW 951 "no register found between clk and reg_clk"
+}
+set port_net [[$block findBTerm reg_clk] getNet]
+set clk_mean [mean_late_arrival $clk_pins]
+set reg_clk_before [mean_late_arrival $reg_clk_pins]
+
+# first stage behind the port
+proc first_stage { port_net } {
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match reg_clk_delay_* [$inst getName]] } {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+set stage_delay 20.0
+set removed 0
+set reg_clk_mean $reg_clk_before
+while { $reg_clk_mean - $clk_mean > $stage_delay / 2 } {
+  set stage [first_stage $port_net]
+  if { $stage == "NULL" } {
+    break
+  }
+  set output_net [[$stage findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  [$stage findITerm A] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  utl::info FLW 952 "removed [$stage getName]"
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output_net
+  incr removed
+  set mean [mean_late_arrival $reg_clk_pins]
+  set stage_delay [expr { max(5.0, $reg_clk_mean - $mean) }]
+  set reg_clk_mean $mean
+}
+utl::info FLW 953 [format "crossing registers: clk %d at %.1f ps, reg_clk %d at %.1f ps after %d stages removed, %.1f ps before" \
+  [llength $clk_pins] $clk_mean [llength $reg_clk_pins] $reg_clk_mean $removed $reg_clk_before]
+
+# timing repair on extracted parasitics
+# The router holds only partial routes of a loaded routed database, on which rebuffering fails (RSZ-0074), so
+# setup is repaired by sizing and pin swaps alone.
+repair_timing_helper -setup -sequence sizedown,sizeup,swap
+repair_timing_helper -hold
+detailed_placement -max_displacement {500 200}
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+# nets whose pins changed or moved lose their wires and are routed again
+set touched 0
+set kept 0
+dict for {name state} $routed_nets {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    continue
+  }
+  if { [net_state $net] != $state } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  } elseif { [$net getWire] != "NULL" } {
+    $net clearGuides
+    foreach guide [dict get $routed_guides $name] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $new_guide setIsJumper $jumper
+      $new_guide setIsConnectedToTerm $term
+    }
+    incr kept
+  }
+}
+utl::info FLW 954 "$touched routed nets changed by the ECO, $kept keep their wires and guides"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+# antennas, as the stock stage repairs them
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 955 "the ECO left unrouted nets"
+}
+
+utl::info FLW 956 [format "crossing registers, estimated on the changed nets: clk %.1f ps, reg_clk %.1f ps" \
+  [mean_late_arrival $clk_pins] [mean_late_arrival $reg_clk_pins]]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
