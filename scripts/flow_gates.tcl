@@ -15,11 +15,14 @@ proc gate_failed { message } {
 if { ![check_setup -verbose] } {
   gate_failed "check_setup reports unconstrained or unclocked timing"
 }
+# STA-1111 is the platform's fast and slow Liberty disagreeing on the arcs of a few SIMPLE cells (XOR2, XNOR2,
+# HAxp5), which the flow reads together. It says nothing of the constraints.
 set log_warnings 0
 foreach log [glob -nocomplain $::env(LOG_DIR)/\[1-3\]_*.log] {
   set file [open $log]
   foreach line [split [read $file] "\n"] {
-    if { [regexp {\[WARNING STA-[0-9]+\] .*(not found|no valid objects)} $line] } {
+    if { [regexp {\[WARNING STA-[0-9]+\] .*(not found|no valid objects)} $line]
+         && ![string match {*STA-1111*} $line] } {
       gate_failed "[file tail $log]: $line"
       incr log_warnings
     }
