@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: synth floorplan place images clean ci-flow flow-gates check-floorplan check-floorplan-fails
-.PHONY: cts grt route eco final views signoff
+.PHONY: cts grt route eco eco-variant final images-final views signoff
 
 synth floorplan:
 	$(ORFS) $@
@@ -31,6 +31,10 @@ $(REPORTS)/3_place_setup.rpt: $(RESULTS)/3_place.odb flow/place_report.tcl
 
 images: place
 	ODB=$(RESULTS)/3_place.odb IMAGE_PREFIX=$(REPORTS)/3_place \
+	  xvfb-run -a -s "-screen 0 1600x1400x24" openroad -no_splash -gui -no_settings flow/save_images.tcl
+
+images-final: final
+	ODB=$(RESULTS)/6_final.odb IMAGE_PREFIX=$(REPORTS)/6_final \
 	  xvfb-run -a -s "-screen 0 1600x1400x24" openroad -no_splash -gui -no_settings flow/save_images.tcl
 
 flow-gates: place
@@ -72,15 +76,24 @@ route:
 	test $(RESULTS)/5_2_route_drt.odb -nt $(RESULTS)/5_1_grt.odb || cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	$(ORFS) route
 
-# ECO on the routed database, on parasitics extracted in a session of its own. It writes 5_2_route.odb, from
-# which the stock fill step goes on.
+# ECO on the routed database, in a flow variant of its own so that the routed variant stays whole. The
+# parasitics are extracted in a session of their own, and the ECO writes 5_2_route.odb, from which the stock fill
+# and final steps go on.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/malchin_kct/eco
+
 eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-variant
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco clock-report-6_final
+
+eco-variant:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
 	  EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_2_route_drt.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@# the stock run target pipes through tee, so the last message stands for the exit status
 	grep -q "FLW-0956" $(LOGS)/5_2_eco.log
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-final
 
 final:
 	$(ORFS) final

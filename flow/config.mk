@@ -72,6 +72,8 @@ $(flow_results)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# a leaf of 60 um across broke the 60 ps clock slew at TT (bank 3 access clock)
+export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # the stock repair runs before the hook has rebuilt the port budgets on the tree, so it is skipped
@@ -89,6 +91,8 @@ export REG_CLK_ESTIMATE_LEAD = 25
 # margin stays at 5 and the few misses after extraction are left to the ECO.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
+# percent; one signal pin was 5% over its slew limit once extracted
+export SLEW_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

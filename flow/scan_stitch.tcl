@@ -71,6 +71,7 @@ foreach flop $flops {
 
 set scan_enable [[[lindex $flops 0 0] findITerm SE] getNet]
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set core [$block getCoreArea]
 set band_height [ord::microns_to_dbu 2.16]
@@ -117,6 +118,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set previous_net [$scan_in getNet]
+
+  # the flow buffered the ports before the chains existed, so the scan ports get their buffers here
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  $in_buffer setLocation [[$scan_in getBBox] xMin] [$core yMin]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $previous_net
+  set previous_net [odb::dbNet_create $block [$in_buffer getName]_y]
+  [$in_buffer findITerm Y] connect $previous_net
   set previous {}
   set parity 0
   set elements {}
@@ -168,7 +177,13 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $port_net
+  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  $out_buffer setLocation [[$scan_out getBBox] xMin] [$core yMin]
+  $out_buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block [$gate getName]_y]
+  [$gate findITerm Y] connect $gate_net
+  [$out_buffer findITerm A] connect $gate_net
+  [$out_buffer findITerm Y] connect $port_net
 
   lappend chains [list $chain [$scan_in getName] [$scan_out getName] $length $parity [$gate getName] $elements]
 }
