@@ -78,10 +78,11 @@ route:
 
 # ECO on the routed database, in a flow variant of its own so that the routed variant stays whole. The
 # parasitics are extracted in a session of their own, and the ECO writes 5_2_route.odb, from which the stock fill
-# and final steps go on.
+# and final steps go on. On this design its detailed route still stops with DRT-1231, so the signed flow does not
+# use it yet.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/malchin_kct/eco
 
-eco:
+eco: route
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-variant
@@ -121,7 +122,7 @@ signoff: views
 	tests/taps/elaborate.sh || status=1; \
 	tests/taps/run.sh || status=1; \
 	tests/xprop/run.sh || status=1; \
-	tests/scan/run.sh || status=1; \
+	FINAL_ODB=$(RESULTS)/6_final.odb tests/scan/run.sh || status=1; \
 	python3 scripts/check_vt.py $(RESULTS)/1_2_yosys.v || status=1; \
 	python3 scripts/check_utilization.py --start-utilization 56 $(RESULTS)/6_final.odb || status=1; \
 	openroad -no_splash -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb || status=1; \

@@ -470,7 +470,9 @@ Power grid
 ----------
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps as in the platform, M7 straps, and M8 and
-M9 straps at the chip grid's pitch as the chip grid's share over the block. The supply pins are on M9. Each macro is
+M9 straps at the chip grid's pitch as the chip grid's share over the block. The M9 straps lie under the bump
+columns and the M8 straps under the bump rows of the integration notes, so that a bump feeds the crossing below it
+directly. The supply pins are on M9. Each macro is
 joined by a macro grid from M5 to its M4 pins. Vias between M6 and M7 and between M8 and M9 are given a cut pitch,
 because the stock via arrays break the cut spacing rules.
 

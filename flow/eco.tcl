@@ -115,6 +115,65 @@ global_connect
 global_route -end_incremental
 
 # nets whose pins changed or moved lose their wires and are routed again
+set changed {}
+dict for {name state} $routed_nets {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [net_state $net] != $state } {
+    lappend changed $net
+  }
+}
+
+# An unchanged pin beside a new or moved cell can be left with no access point between the kept wires, and the
+# router then stops (DRT-1231). The wires of every net on the cells of changed nets and on their neighbours
+# within 1 um are taken up too, large nets aside.
+set margin [ord::microns_to_dbu 1.0]
+set bin_size [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for { set x [expr { [$box xMin] / $bin_size }] } { $x <= [$box xMax] / $bin_size } { incr x } {
+    for { set y [expr { [$box yMin] / $bin_size }] } { $y <= [$box yMax] / $bin_size } { incr y } {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+set neighbours [dict create]
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    for { set x [expr { $x0 / $bin_size }] } { $x <= $x1 / $bin_size } { incr x } {
+      for { set y [expr { $y0 / $bin_size }] } { $y <= $y1 / $bin_size } { incr y } {
+        if { ![dict exists $bins $x,$y] } {
+          continue
+        }
+        foreach inst [dict get $bins $x,$y] {
+          set other [$inst getBBox]
+          if { [$other xMin] <= $x1 && [$other xMax] >= $x0 && [$other yMin] <= $y1 && [$other yMax] >= $y0 } {
+            dict set neighbours [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+}
+set ripped [dict create]
+foreach net $changed {
+  dict set ripped [$net getName] 1
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" && [llength [$net getITerms]] <= 50 } {
+      dict set ripped [$net getName] 1
+    }
+  }
+}
+
+# changed nets keep the new guides, the others get their own back
 set touched 0
 set kept 0
 dict for {name state} $routed_nets {
@@ -122,12 +181,11 @@ dict for {name state} $routed_nets {
   if { $net == "NULL" } {
     continue
   }
-  if { [net_state $net] != $state } {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if { [dict exists $ripped $name] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
     incr touched
-  } elseif { [$net getWire] != "NULL" } {
+  }
+  if { [net_state $net] == $state } {
     $net clearGuides
     foreach guide [dict get $routed_guides $name] {
       lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
@@ -138,7 +196,7 @@ dict for {name state} $routed_nets {
     incr kept
   }
 }
-utl::info FLW 954 "$touched routed nets changed by the ECO, $kept keep their wires and guides"
+utl::info FLW 954 "[llength $changed] routed nets changed by the ECO, $touched nets to route again, $kept keep their guides"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1

@@ -1,5 +1,6 @@
 read_db $::env(ODB)
 set prefix $::env(IMAGE_PREFIX)
+set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200 }]
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
@@ -13,14 +14,14 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
-save_image -area $area -width 1200 ${prefix}_all.png
+save_image -area $area -width $width ${prefix}_all.png
 
 # cells and blockages without the grid
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1200 ${prefix}_cells.png
+save_image -area $area -width $width ${prefix}_cells.png
 
 # placement density
 gui::set_display_controls "Heat Maps/Placement Density" visible true
-save_image -area $area -width 1200 ${prefix}_density.png
+save_image -area $area -width $width ${prefix}_density.png
 exit

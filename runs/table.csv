@@ -12,3 +12,13 @@ place,scan stitched,-40.5,,,0,,12265,scan_en to scan_out -487.2 before false pat
 cts,scan stitched,0.1,0.0,2.1,,,,"3,486 hold buffers, SS and FF"
 grt,scan stitched,-2.5,,,0,,12895,"340,705 um"
 route,scan stitched,-29.9,-623.9,-34.4,,0,,"extracted, SS alone; FF hold -15.3"
+cts,first pass 9cc99ce hold margin 12,5.4,0.0,8.0,,,,"7,095 hold buffers, stopped"
+cts,first pass 9cc99ce,5.4,0.0,1.9,,,,"4,407 hold buffers; reg_clk 25 ps early on estimates"
+grt,first pass 9cc99ce,3.5,0.0,,0,,,"341,021 um"
+route,first pass 9cc99ce,,,,,0,,"12,463 violations to 0 in 7 iterations, 65 min"
+signoff,first pass 9cc99ce,-4.8,,-19.2,,,7270,"24 passed; ir 7.1/7.9%, slack, clocks, electrical"
+eco,first pass 9cc99ce,,,,,,,"stopped in detailed route, DRT-1231"
+cts,second pass 77ea94b,5.1,0.0,0.9,,,,"4,922 hold buffers"
+grt,second pass 77ea94b,4.7,0.0,,0,,,"341,988 um"
+route,second pass 77ea94b,,,,,0,,"0 violations, about 50 min"
+signoff,second pass 77ea94b,-16.7,-42.1,-11.2,,,7253,"25 passed; ir VSS 3.50%, slack, clocks"

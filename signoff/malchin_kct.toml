@@ -4,14 +4,15 @@ design = "design.json"
 # reg_clk is an edge-aligned divide-by-two of clk, supplied by the chip and timed with it
 related_clocks = [["clk", "reg_clk"]]
 
-# -D stage=3_place judges the logic of an earlier database while the flow runs
+# -D variant=eco judges the ECO variant, and -D stage=3_place the logic of the placed database while the flow runs
 [vars]
+variant = "base"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/malchin_kct/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/malchin_kct/base/$stage.odb"
-gds = "build/flow/results/asap7/malchin_kct/base/6_final.gds"
+odb = "build/flow/results/asap7/malchin_kct/$variant/$stage.odb"
+gds = "build/flow/results/asap7/malchin_kct/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -40,15 +40,17 @@ if [ ! -f "$start" ]; then
 fi
 # the flow stitches after global placement, and then its placed database and chain file are checked as they are
 flow_results=$(dirname "$start")
-if [ -z "${START_ODB:-}" ] && [ -f "$flow_results/scan_chains.json" ] && [ -f "$flow_results/3_place.odb" ]; then
+# FINAL_ODB names a later database of the same flow, such as the routed one
+stitched=${FINAL_ODB:-$flow_results/3_place.odb}
+if [ -z "${START_ODB:-}" ] && [ -f "$flow_results/scan_chains.json" ] && [ -f "$stitched" ]; then
   cp "$flow_results/scan_chains.json" "$build/scan_chains.json"
-  printf 'read_db %s\nwrite_db %s\nwrite_verilog %s\n' "$flow_results/3_place.odb" "$build/stitched.odb" \
+  printf 'read_db %s\nwrite_db %s\nwrite_verilog %s\n' "$stitched" "$build/stitched.odb" \
     "$build/stitched.v" > "$build/export.tcl"
   if ! openroad -no_splash -threads 2 -exit "$build/export.tcl" > "$build/stitch.log" 2>&1; then
     step_failed "reading the flow's stitched database" "$build/stitch.log"
     finish
   fi
-  echo "INFO chains stitched by the flow, $flow_results/3_place.odb"
+  echo "INFO chains stitched by the flow, $stitched"
 else
   cp "$start" "$build/start.odb"
   if ! SCAN_BUILD=$build PROJECT_DIR=$project RESULTS_DIR=$build \
