@@ -100,6 +100,30 @@ global route, and routed with 0 overflow and 0 violations in about 50 minutes.
      - 46.7 mW
      - 46.2 mW
 
+``scripts/clock_report.tcl`` on the routed and extracted database, one corner a session, gave these figures (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+   * - ``clk`` insertion, least to most (the macros first)
+     - 181 to 350
+     - 121 to 233
+   * - ``clk`` skew, rise
+     - 168
+     - 113
+   * - ``reg_clk`` insertion
+     - 261 to 326
+     - 153 to 191
+   * - crossing registers, ``clk`` mean minus ``reg_clk`` mean
+     - +3.5
+     - +8.2
+   * - macro lead over its access registers
+     - 47 to 94
+     - 13 to 47
+
 The clock slew miss got worse. Three ``wd`` registers of bank 4 (bits 56 to 58) were placed at the east edge of
 the core at (164, 127), 90 um from the other seven sinks of their access-clock leaf at (77, 89), and the tree
 gives a gated leaf of eight sinks one buffer whatever the cluster diameter. The registers sit beside the north
