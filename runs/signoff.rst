@@ -144,6 +144,10 @@ neighbour rule as a large net. No ECO result was signed, and the signed files ar
 Record
 ------
 
-``signoff run signoff/malchin_kct.toml --record`` on the second pass wrote ``runs/signoff.csv``. The hand-off
+``signoff run signoff/malchin_kct.toml --record`` on the second pass wrote ``runs/signoff.csv``. A whole run
+after it, with ``signoff/pending`` in place, ended SIGNOFF OPEN with 26 checks passed and ir, slack and clocks
+open. Its mutant survivors were 15, 23 and 102, which ``runs/function.rst`` argues are equivalent. The first
+pass's run drew 30 (``class_step[0]`` stuck at 1 in ``class_step == 2'd3``) and 31 (bit 2 of ``quiet`` after reset
+inverted) as survivors, and these two have not been analysed or given a test yet. The hand-off
 views were written by ``make views`` from the same database. The ECO stage, a fix for the clock leaf of bank 4
 and the last VSS drop are open.

@@ -13,10 +13,10 @@ supply straps across the whole die).
 
 ## Targets and results
 
-The design is not signed off. The whole sign-off run on the routed second pass (flow of commit 77ea94b) passed 25
-checks and failed three: a small setup and hold miss, the clock pin slew of three registers, and the drop on VSS
-at the north-east macro. Each miss stands in `signoff/pending` with its figure, and `runs/signoff.rst` records the
-runs and their causes.
+The design is not signed off. The whole sign-off run on the routed second pass (flow of commit 77ea94b) ends
+SIGNOFF OPEN: 26 checks pass and three are open, a small setup and hold miss, the clock pin slew of three
+registers, and the drop on VSS at the north-east macro. Each miss stands in `signoff/pending` with its figure, and
+`runs/signoff.rst` records the runs and their causes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
