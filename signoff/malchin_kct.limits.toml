@@ -111,3 +111,9 @@ max = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: die 168.666 x 135.733 um (aspect 1.24), core 164.592 x 131.490 um,
+# from a starting utilization of 56%
+[[goal]]
+figure = "die_area_um2"
+max = 22894
