@@ -82,9 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # ps the macros are clocked ahead of their access registers, for their hold at every corner
 export MACRO_CLOCK_LEAD = 80
-# ps the reg_clk crossing registers are set ahead of the clk mean on placement estimates. Extracted after
-# routing, the clk tree came out 23 ps faster than estimated while the lumped reg_clk delay stages did not.
-export REG_CLK_ESTIMATE_LEAD = 25
+# ps the reg_clk crossing registers are set ahead of the clk mean on placement estimates. It was 25 while the
+# clock trunks were estimated with 32% too much capacitance, and is 0 with the fitted clock RC. The ECO takes
+# reg_clk delay stages off on extracted parasitics where reg_clk still ends up late.
+export REG_CLK_ESTIMATE_LEAD = 0
 
 # timing repair, ps
 # A hold margin of 12 ps took the hold buffers from 3,486 to 7,095, half of them on scan inputs, so the
