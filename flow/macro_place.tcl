@@ -79,19 +79,9 @@ foreach row $rows {
     $inst setPlacementStatus FIRM
   }
 
-  # blockage over every channel, down to the mouth of the halo, and round every macro
-  for { set index 0 } { $index + 1 < $row_count } { incr index 2 } {
-    odb::dbBlockage_create $block [[[lindex $row_banks $index 1] getBBox] xMax] \
-      [expr { max([$core yMin], $y - $halo) }] \
-      [[[lindex $row_banks [expr { $index + 1 }] 1] getBBox] xMin] \
-      [expr { min([$core yMax], $y + $height + $halo) }]
-  }
-  foreach bank $row_banks {
-    set box [[lindex $bank 1] getBBox]
-    odb::dbBlockage_create $block \
-      [expr { max([$core xMin], [$box xMin] - $halo) }] \
-      [expr { max([$core yMin], [$box yMin] - $halo) }] \
-      [expr { min([$core xMax], [$box xMax] + $halo) }] \
-      [expr { min([$core yMax], [$box yMax] + $halo) }]
-  }
+  # The band of the row is blocked from edge to edge, channels and halos included. Left open, the strips between
+  # the outer macros and the core edge drew registers whose macro pins lie high on a channel edge, 60 um away
+  # from their macro (bank 4 wd bits 56 to 58 beside bank 7), and their clock leaf spread with them.
+  odb::dbBlockage_create $block [$core xMin] [expr { max([$core yMin], $y - $halo) }] \
+    [$core xMax] [expr { min([$core yMax], $y + $height + $halo) }]
 }

@@ -17,7 +17,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 # M8 straps lie under the bump rows of the integration notes (VSS at y = 20, 60 and 100 um, VDD at 40, 80 and
 # 120 um). With the straps 12 um off the rows, the whole current ran along M9 to them and the drop was 7%.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 17.84
+# Each row has three straps, because M8 carries the current sideways to the macros east of the last VSS bump
+# column and a strap may be 2 um wide at most. With one strap a row, M8 made up most of the 3.5% VSS drop at bank 7.
+foreach offset {15.14 17.84 20.54} {
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset $offset
+}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 6.0
 
 add_pdn_connect -grid core -layers {M1 M2}
