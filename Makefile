@@ -33,8 +33,8 @@ images: place
 	ODB=$(RESULTS)/3_place.odb IMAGE_PREFIX=$(REPORTS)/3_place \
 	  xvfb-run -a -s "-screen 0 1600x1400x24" openroad -no_splash -gui -no_settings flow/save_images.tcl
 
-images-final: final
-	ODB=$(RESULTS)/6_final.odb IMAGE_PREFIX=$(REPORTS)/6_final \
+images-final:
+	ODB=$(ECO_RESULTS)/6_final.odb IMAGE_PREFIX=$(REPORTS)/6_final \
 	  xvfb-run -a -s "-screen 0 1600x1400x24" openroad -no_splash -gui -no_settings flow/save_images.tcl
 
 flow-gates: place
@@ -78,13 +78,12 @@ route:
 
 # ECO on the routed database, in a flow variant of its own so that the routed variant stays whole. The
 # parasitics are extracted in a session of their own, and the ECO writes 5_2_route.odb, from which the stock fill
-# and final steps go on. On this design its detailed route still stops with DRT-1231, so the signed flow does not
-# use it yet.
+# and final steps go on. Its final database is the one that is signed.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/malchin_kct/eco
 
 eco: route
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-variant
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco clock-report-6_final
 
@@ -100,20 +99,39 @@ final:
 	$(ORFS) final
 	$(MAKE) --no-print-directory clock-report-6_final
 
-# hand-off views, a Liberty view per corner in a session of its own
+# hand-off views, each timed view in an openroad session of one corner. views-only writes them from an existing
+# final database, so VIEWS_FROM can name another run's results and VIEWS another folder.
 VIEWS := $(CURDIR)/build/views
+VIEWS_FROM := $(ECO_RESULTS)
 
-views: final
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/views.sdc
+.PHONY: views-only
+
+views: eco
+	$(MAKE) --no-print-directory views-only
+
+views-only:
+	rm -rf $(VIEWS)/work
+	rm -f $(VIEWS)/malchin_kct* $(VIEWS)/arc_check.txt
+	mkdir -p $(VIEWS)/work
 	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_sdc_views.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner \
+	      CORNERS=$$corner VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS) VIEWS_CHECK=$(VIEWS)/work \
+	      VIEWS_ODB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef || exit 1; \
+	  done; \
+	  suffix=$$(test $$corner = slow && echo ss || echo ff); \
+	  grep -v -e set_driving_cell -e set_case_analysis $(VIEWS)/malchin_kct_func_$$suffix.sdc \
+	    > $(VIEWS)/work/model_$$suffix.sdc || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS)/views.sdc || exit 1; \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS) VIEWS_MODEL_SDC=$(VIEWS)/work/model_$$suffix.sdc \
+	    VIEWS_ODB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef || exit 1; \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/malchin_kct.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/malchin_kct.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/malchin_kct.sdc
-	cp $(RESULTS)/6_final.gds $(VIEWS)/malchin_kct.gds
+	openroad -no_splash -threads 4 -python -exit scripts/write_scan_chains.py \
+	  $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/scan_chains.json $(VIEWS)/malchin_kct.scan
+	cp $(VIEWS_FROM)/6_final.v $(VIEWS)/malchin_kct.v
+	cp $(VIEWS_FROM)/6_final.spef $(VIEWS)/malchin_kct.spef
+	cp $(VIEWS_FROM)/6_final.gds $(VIEWS)/malchin_kct.gds
+	scripts/check_views.sh $(VIEWS)
 
 # the whole flow, then sign-off and the project's own checks; every check runs before the verdict
 signoff: views
@@ -122,10 +140,11 @@ signoff: views
 	tests/taps/elaborate.sh || status=1; \
 	tests/taps/run.sh || status=1; \
 	tests/xprop/run.sh || status=1; \
-	FINAL_ODB=$(RESULTS)/6_final.odb tests/scan/run.sh || status=1; \
-	python3 scripts/check_vt.py $(RESULTS)/1_2_yosys.v || status=1; \
-	python3 scripts/check_utilization.py --start-utilization 56 $(RESULTS)/6_final.odb || status=1; \
-	openroad -no_splash -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb || status=1; \
+	FINAL_ODB=$(ECO_RESULTS)/6_final.odb tests/scan/run.sh || status=1; \
+	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(VIEWS_FROM) tests/views/run.sh || status=1; \
+	python3 scripts/check_vt.py $(ECO_RESULTS)/6_final.odb || status=1; \
+	python3 scripts/check_utilization.py --start-utilization 56 $(ECO_RESULTS)/6_final.odb || status=1; \
+	openroad -no_splash -python -exit scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 clean:

@@ -3,17 +3,22 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] clock_procs.tcl]
 set block [ord::get_db_block]
 
-# constraints against the built tree
+# Nets that the ECO changes get placement estimates, the rest keep their extracted parasitics. The SPEF was
+# written by flow/extract.tcl in a session of its own.
+proc read_extraction { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+  }
+}
+estimate_parasitics -placement
+read_extraction
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read.
+# It is read on extracted parasitics, as sign-off reads it, and the SPEF again after its loads.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-
-# Nets that the ECO changes get placement estimates, the rest keep their extracted parasitics. The SPEF was
-# written by flow/extract.tcl in a session of its own.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
-}
+read_extraction
 utl::info FLW 950 "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -44,6 +49,10 @@ proc net_guides { net } {
   return $guides
 }
 
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 set routed_nets [dict create]
 set routed_guides [dict create]
 foreach net [$block getNets] {
@@ -109,7 +118,24 @@ utl::info FLW 953 [format "crossing registers: clk %d at %.1f ps, reg_clk %d at 
 # setup is repaired by sizing and pin swaps alone.
 repair_timing_helper -setup -sequence sizedown,sizeup,swap
 repair_timing_helper -hold
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $placed $name]
+       && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# a site of padding keeps new cells off the pins of their locked neighbours
+set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {500 200}
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 global_route -end_incremental
@@ -122,54 +148,14 @@ dict for {name state} $routed_nets {
     lappend changed $net
   }
 }
-
-# An unchanged pin beside a new or moved cell can be left with no access point between the kept wires, and the
-# router then stops (DRT-1231). The wires of every net on the cells of changed nets and on their neighbours
-# within 1 um are taken up too, large nets aside.
-set margin [ord::microns_to_dbu 1.0]
-set bin_size [ord::microns_to_dbu 5.0]
-set bins [dict create]
+set new_insts 0
+set resized 0
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for { set x [expr { [$box xMin] / $bin_size }] } { $x <= [$box xMax] / $bin_size } { incr x } {
-    for { set y [expr { [$box yMin] / $bin_size }] } { $y <= [$box yMax] / $bin_size } { incr y } {
-      dict lappend bins $x,$y $inst
-    }
-  }
-}
-set neighbours [dict create]
-foreach net $changed {
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr { [$box xMin] - $margin }]
-    set y0 [expr { [$box yMin] - $margin }]
-    set x1 [expr { [$box xMax] + $margin }]
-    set y1 [expr { [$box yMax] + $margin }]
-    for { set x [expr { $x0 / $bin_size }] } { $x <= $x1 / $bin_size } { incr x } {
-      for { set y [expr { $y0 / $bin_size }] } { $y <= $y1 / $bin_size } { incr y } {
-        if { ![dict exists $bins $x,$y] } {
-          continue
-        }
-        foreach inst [dict get $bins $x,$y] {
-          set other [$inst getBBox]
-          if { [$other xMin] <= $x1 && [$other xMax] >= $x0 && [$other yMin] <= $y1 && [$other yMax] >= $y0 } {
-            dict set neighbours [$inst getName] $inst
-          }
-        }
-      }
-    }
-  }
-}
-set ripped [dict create]
-foreach net $changed {
-  dict set ripped [$net getName] 1
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" && [llength [$net getITerms]] <= 50 } {
-      dict set ripped [$net getName] 1
-    }
+  set name [$inst getName]
+  if { ![dict exists $placed $name] } {
+    incr new_insts
+  } elseif { [lindex [dict get $placed $name] 0] != [[$inst getMaster] getName] } {
+    incr resized
   }
 }
 
@@ -181,34 +167,61 @@ dict for {name state} $routed_nets {
   if { $net == "NULL" } {
     continue
   }
-  if { [dict exists $ripped $name] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-  if { [net_state $net] == $state } {
-    $net clearGuides
-    foreach guide [dict get $routed_guides $name] {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
-      set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $new_guide setIsJumper $jumper
-      $new_guide setIsConnectedToTerm $term
+  if { [net_state $net] != $state } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
     }
-    incr kept
+    continue
   }
+  $net clearGuides
+  foreach guide [dict get $routed_guides $name] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+    set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $new_guide setIsJumper $jumper
+    $new_guide setIsConnectedToTerm $term
+  }
+  incr kept
 }
-utl::info FLW 954 "[llength $changed] routed nets changed by the ECO, $touched nets to route again, $kept keep their guides"
+utl::info FLW 954 "$new_insts new and $resized resized cells, [llength $changed] routed nets changed, $touched nets to route again, $kept keep their wires"
 
+# A pin beside the change can be left with no access point between the kept wires of its own net, and the
+# router then stops (DRT-1231) before it routes. The nets of the pins that it names lose their wires too, and
+# the route starts again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+proc route_change { route_args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+    set failed [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+      error $message
+    }
+    foreach {match pin_name} $pins {
+      set iterm [db_pin [string map {\\ {}} $pin_name]]
+      set net [$iterm getNet]
+      utl::info FLW 958 "attempt $attempt: $pin_name has no access point, [$net getName] is routed again"
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::error FLW 959 "pins without access points after [expr { $attempt - 1 }] attempts"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
+route_change $route_args
 
 # antennas, as the stock stage repairs them
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   repair_antennas
-  detailed_route {*}$route_args
+  route_change $route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

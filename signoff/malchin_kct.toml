@@ -4,9 +4,10 @@ design = "design.json"
 # reg_clk is an edge-aligned divide-by-two of clk, supplied by the chip and timed with it
 related_clocks = [["clk", "reg_clk"]]
 
-# -D variant=eco judges the ECO variant, and -D stage=3_place the logic of the placed database while the flow runs
+# the ECO's final database is the signed one; -D variant=base judges the routed database before the ECO, and
+# -D stage=3_place the logic of the placed database while the flow runs
 [vars]
-variant = "base"
+variant = "eco"
 stage = "6_final"
 
 [files]
