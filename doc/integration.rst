@@ -1,87 +1,375 @@
 Malchin-KCT integration notes
 =============================
 
-``malchin_kct`` is delivered as one flat ASAP7 hard macro with its GDS, LEF abstract, Liberty timing views at SS and
-FF, the scan-inserted netlist with its chain definitions, and SPEF and SDC of the final layout. The block's own
-behaviour at its ports is given in the interface manual. This note gives what the chip must provide around it.
+``malchin_kct`` is the tap-wise Kalman channel tracker, delivered as one flat ASAP7 hard macro of 168.666 x
+135.733 um. Its core runs on ``clk`` at 983.04 MHz and its AXI4-Lite register port on ``reg_clk`` at half that
+rate. Eight ``fakeram_256x64`` SRAMs hold the tap states and stand in one row along the north edge. The ports,
+the registers and the behaviour at them are given in the interface manual.
 
-Outline and pins
-----------------
+The figures below are those of the second pass, the routed run of the flow of commit 77ea94b, and the report
+that each comes from is named with it. The block is not signed off yet. Its open items stand with their figures in
+``signoff/pending`` and are explained in the sign-off run record (``runs/signoff.rst``).
 
-The die is 168.666 x 135.733 um with the core inset by about 2 um on each side. Signal pins are on M4 and M6 on the
-west and east edges and on M5 and M7 on the south edge, in interface order, as the interface manual's port table
-gives them. The north edge has no pins, because the macro row stands there. Signals use M1 to M7, so the chip may
-route over the block on M8 and M9 only where its own grid leaves room.
+Views
+-----
 
-Clocks and resets
------------------
+``make views`` writes the views from the final database of a routed pass into ``build/views``.
 
-``reg_clk`` must be an edge-aligned divide-by-two of ``clk``, generated in the chip's clock network, because the
-block times the two clocks as one synchronous family and has no synchronizer between them. Both resets are
-synchronous to their own clocks and are timed as inputs (``rst_n`` with 510 ps of the ``clk`` period taken
-outside, ``reg_rst_n`` with 1.0 ns of the ``reg_clk`` period). A reset source that is asynchronous must be
-synchronized in the chip before it reaches these pins. ``rst_n`` should be held low for at least two ``clk`` cycles,
-so that the register port sees it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - View
+     - Content
+     - Made from
+   * - GDS
+     - The whole layout with the kit's standard-cell layouts merged in. The eight SRAMs are references to an empty
+       ``fakeram_256x64`` cell, because the kit's SRAM has a LEF and a Liberty view but no layout.
+     - the final database
+   * - LEF abstract
+     - The outline, the signal pins with their layers and positions, the ``VDD`` and ``VSS`` pins on M9, and
+       obstructions over the layers that the block uses.
+     - the final database
+   * - Liberty, SS and FF
+     - One cell, ``malchin_kct``, with the setup and hold arcs of the inputs and the clock-to-output arcs of the
+       outputs against ``clk`` or ``reg_clk``. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
+     - ``write_timing_model`` on the final database with its extracted parasitics and the functional
+       constraints, in a session of its own for each corner
+   * - netlist
+     - The Verilog netlist of the final layout, with the scan flops stitched into their chains.
+     - the final database
+   * - scan chain definitions
+     - The order of each chain from ``scan_in`` to ``scan_out``, with the lockup latches and the inversion parity
+       of each element (see below).
+     - the stitching step of global placement
+   * - SPEF
+     - The parasitics extracted from the final layout.
+     - the final database
+   * - SDC, one for each mode
+     - The functional and the shift constraints. Each file stands alone and sources nothing, and the port budgets
+       in it are written out as numbers.
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+
+The chip must route no signal over the block. Its signals use M2 to M7, and its supply straps take M5 to M9.
+
+Scan chain definitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The file lists each chain with its ports, its length in flops, the parity of ``scan_out`` and the gate that
+drives ``scan_out``, and then its elements in shift order. Each element is named with its kind (scan flop or lockup
+latch), its clock and its parity, which is the number of inversions, modulo 2, from ``scan_in`` to the value that it
+holds. The exact format is given at the head of the file.
+
+Pins
+----
+
+Pins are spread evenly along each edge in the order of the interface manual's port table, bit 0 first, and each
+lies on a track of its layer. Consecutive pins alternate between the two layers of their edge. The north edge
+has no pins, because the SRAM row stands there, and the west and east pins stop at the halo under that row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 12 30
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layers
+     - Placement
+   * - west
+     - ``obs_valid``, ``obs_ready``, ``obs_i``, ``obs_q``, ``obs_link``, ``obs_tap``, ``obs_symbol``,
+       ``obs_pilot``, ``strb_symbol``, ``strb_slot``
+     - 52
+     - M4, M6
+     - y from 89.63 down to 2.16 um, 1.68 um apart, first pin at the north end
+   * - east
+     - ``est_valid``, ``est_ready``, ``est_i``, ``est_q``, ``est_var``, ``est_link``, ``est_tap``,
+       ``est_pilot``, ``rpt_valid``, ``rpt_link``, ``rpt_innov``, ``rpt_var``
+     - 141
+     - M4, M6
+     - y from 89.63 down to 2.16 um, 0.62 um apart, first pin at the north end
+   * - south
+     - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, the AXI write address, write data, write response, read
+       address and read data channels, ``scan_en``, ``scan_in``, ``scan_out``
+     - 127
+     - M5, M7
+     - x from 2.05 to 166.64 um, 1.30 um apart, first pin at the west end
+
+The pin counts and spacings are those of the floorplan run record. The direction of the order was read from the
+final database of the second pass, where ``clk`` is the westmost south pin (M5, x = 2.700 um) and ``reg_clk`` the
+next (M7, x = 3.984 um).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 1,017.25 ps (983.04 MHz)
+     - 10 ns
+   * - ``reg_clk``
+     - 2,034.5 ps, an edge-aligned divide-by-two of ``clk``
+     - 10 ns, in phase with ``clk``
+
+``reg_clk`` must be generated in the chip's clock network from ``clk``, so that each rising edge of ``reg_clk``
+coincides with a rising edge of ``clk`` at the block's pins. The block times the two clocks as one synchronous
+family and has no synchronizer between them. Its crossings rely on this phase, because a ``reg_clk`` level is seen
+on two ``clk`` edges. Both constraint files place the rising edges of both clocks at time 0 on their pins, so a
+skew that the chip leaves between the two pins is covered only by the clock uncertainty (30 ps for setup, 8 ps for
+hold). In the shift mode the chip must drive both pins with the same 100 MHz clock.
+
+Inside the block, delay stages behind the ``reg_clk`` pin bring the ``reg_clk`` registers to the mean ``clk``
+latency of the registers that cross between the two clocks. The macros are clocked ahead of their access
+registers, which is why the least ``clk`` insertion is that of the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure (ps)
+     - SS
+     - FF
+     - Source
+   * - ``clk`` insertion, least to most
+     - 181 to 350
+     - 121 to 233
+     - clock report on the routed and extracted second pass (``runs/signoff.rst``)
+   * - ``reg_clk`` insertion
+     - 261 to 326
+     - 153 to 191
+     - as above
+   * - crossing registers, ``clk`` mean minus ``reg_clk`` mean
+     - +3.5
+     - +8.2
+     - as above
+   * - mean ``clk`` arrival at the port registers
+     - 291.8
+     - 177.2
+     - whole sign-off run of the second pass, clocks check
+   * - mean ``reg_clk`` arrival at the port registers
+     - 289.7
+     - 169.6
+     - as above
 
 Port timing
 -----------
 
-The Liberty views carry the block's arcs from the final layout. The budgets that the block was closed to are those
-of the Malchin-KCT block implementation specification, counted from the mean clock arrival at the block's port
-registers.
+Every output is driven straight from a register. Every input goes straight to a register, except ``est_ready``,
+``axi_bready`` and ``axi_rready``, which drive only the enables of their own channel's output registers. The
+budgets below are those of the Malchin-KCT block implementation specification. Each is counted from the clock edge
+at the block's port registers, which the constraints take at a port register near the mean arrival given above,
+and not from the clock pin. The minimum input and output delays are 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Clock
      - Input delay
      - Output delay
      - Load
-   * - observations
+   * - observations (``obs_*``)
+     - ``clk``
      - 410 ps
      - 410 ps
      - 5 fF
    * - strobes, ``rst_n``
+     - ``clk``
      - 510 ps
      -
      -
-   * - estimates
+   * - estimates (``est_*``)
+     - ``clk``
      - 460 ps
      - 460 ps
      - 5 fF
-   * - link reports
+   * - link reports (``rpt_*``)
+     - ``clk``
      -
      - 560 ps
      - 20 fF
-   * - register port, ``reg_rst_n``
+   * - register port (``axi_*``), ``reg_rst_n``
+     - ``reg_clk``
      - 1.0 ns
      - 1.0 ns
      - 10 fF
-   * - scan, in the functional mode
+   * - scan ports, functional mode
+     - ``clk``
      - 510 ps
      - 510 ps
      - 10 fF
+   * - every port, shift mode
+     - ``clk`` or ``reg_clk``
+     - 4.0 ns
+     - 4.0 ns
+     - 10 fF
+
+Inputs are driven by ``BUFx2_ASAP7_75t_L`` and the two clock pins by ``BUFx4_ASAP7_75t_L``. The setup
+uncertainty is 30 ps and the hold uncertainty 8 ps. Cell and wire delays are derated by 0.95 on early paths and
+1.05 on late paths, and the SRAMs by 0.90 and 1.10.
+
+Sign-off holds ``scan_en`` at 0 in the functional mode, where its path to ``scan_out`` through the output gate
+would carry 510 ps of input and 510 ps of output delay in one period. That path is timed in the shift mode.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clocks, and both are timed as inputs. A reset source that
+is asynchronous must be synchronized in the chip before it reaches ``rst_n`` or ``reg_rst_n``. The RTL registers
+``rst_n`` into ``core_reset`` and ``reg_rst_n`` into ``reg_in_reset``. The readies and valids at the ports are also
+cleared by the pin itself at the first edge at which it is sampled low (``obs_in``, ``est_fifo``, ``link_acc`` and
+``reg_axi``). ``core_in_reset``, which the register port samples, stays high for two ``clk`` cycles after
+``core_reset`` falls, so that a ``reg_clk`` edge falls within it. The testbench asserts ``rst_n`` for at least
+four ``clk`` cycles and ``reg_rst_n`` for three ``reg_clk`` cycles, and shorter resets have not been simulated.
+
+Either reset can be asserted alone. The RTL then behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n`` alone
+     - The pipeline, scheduler, estimate FIFO, link sums and counters (``core_reset`` in ``pass_sched``, the
+       ``kf_*`` stages, ``est_fifo`` and ``link_acc``). ``cfg_active`` returns to its defaults and the core
+       becomes unconfigured (``cfg_active``, ``pass_sched``). Both ends of each request toggle are cleared, the
+       register port's by ``core_in_reset`` and the core's by ``core_reset``, so pending commit, init, clear and
+       class requests are cancelled. A busy class access ends with done and error set (``reg_axi``).
+     - The shadow configuration, ``CLASS_TAP`` and the AXI channels. The SRAM contents are kept but not used,
+       because the core runs no pass until the next commit, which is followed by an init sweep.
+   * - ``reg_rst_n`` alone
+     - The shadow configuration, whose byte lanes load zeros while ``reg_in_reset`` is high, ``CLASS_TAP``,
+       ``CLASS_STATUS`` and both ends of each request toggle (``reg_axi``, and ``pass_sched``, whose
+       acknowledges clear on ``reg_in_reset``), so a pending commit and a class access that the core has not
+       started are cancelled. No copy, sweep, counter clear or class access starts while ``reg_in_reset`` is
+       high.
+     - ``cfg_active``, which only ``core_reset`` clears, the SRAM contents, the running pass, the held strobe and
+       the core's counters. A class access that the core has already started completes in the tap store, and its
+       completion is discarded.
 
 Power
 -----
 
-The supply pins are the M9 straps of the block's grid, 1.6 um wide on a 40 um pitch, with ``VSS`` at x = 8.05,
-48.05, 88.05 and 128.05 um and ``VDD`` at x = 28.05, 68.05, 108.05 and 148.05 um, each running the height of the
-core. The chip's bumps stand over these straps on a 40 um pitch for each rail, with the ``VDD`` rows (y = 40, 80 and
-120 um) offset 20 um from the ``VSS`` rows (y = 20, 60 and 100 um). Each bump pad is 16 um square and lands on the
-strap over its middle 12 um, so the block's static drop is analysed with three feed points a bump on the strap
-beneath it.
+The supply pins are the M9 straps of the block's grid, 1.6 um wide and running the height of the core. The M8
+straps, also 1.6 um wide, run across the core under the bump rows. These two layers continue the chip grid's pitch
+over the block and are its share of that grid.
 
-The block's static IR drop, 3% of the supply on each rail, is counted from the bumps down to the cells. The drop of
-the chip's package and bump network above them is the chip's share and is not included. Each SRAM is taken at its
-sustained average of 1.475 mW (two accesses in eight cycles at 5 mW, idle otherwise at 0.3 mW), which is an estimate
-from the abstract SRAM model.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M9 strap centres, x (um)
+     - Bump rows and the M8 straps under them, y (um)
+   * - ``VSS``
+     - 8.052, 48.052, 88.052, 128.052
+     - 20, 60, 100
+   * - ``VDD``
+     - 28.052, 68.052, 108.052, 148.052
+     - 40, 80, 120
+
+The chip's bumps must stand over the crossings of these straps, at the coordinates above counted from the block's
+origin. Each bump pad is 16 um square and lands on the M9 strap over its middle 12 um. The drop analysis
+therefore feeds each rail at three points a bump, at the bump centre and 6 um to either side along the strap, which
+gives 36 feed points a rail (printed by ``scripts/bump_sites.py`` into the ``[power]`` sources of
+``signoff/malchin_kct.toml``).
+
+The static drop is counted from these points down to the cells, with the feed points taken as ideal supplies (0.7 V
+on ``VDD``, 0 V on ``VSS``). The drop of the package and of the chip's bump network above them is the chip's share
+and is not included. The limit is 3% of the supply on each rail. The analysis uses the power of the workload below
+with the kit's layer resistances.
+
+The power is that of the testbench test ``workload`` on the final netlist with extracted parasitics, in the
+functional mode at TT. This run holds ``est_ready`` high, offers observations without gaps, and runs full-pilot,
+mixed and predict-only passes, with ``clk`` at 1.018 ns. Its activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - total power, workload at TT
+     - 46.2 mW
+     - whole sign-off run of the second pass (``runs/signoff.rst``)
+   * - of which the eight SRAMs
+     - 34.0 mW
+     - whole sign-off run of the second pass, power check
+   * - workload length and energy
+     - 30,778.7 ns, 1,421 nJ
+     - as above
+   * - static drop, ``VDD``
+     - 2.08% (14.6 mV at the bank 2 SRAM)
+     - whole sign-off run of the second pass, ir check
+   * - static drop, ``VSS``
+     - 3.50% (24.5 mV at the bank 7 SRAM), over the limit
+     - as above
+
+The remaining ``VSS`` drop is at the north-east SRAM, above the last ``VSS`` bump row at y = 100 um.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` in the shift mode (``scan_en`` high, both clocks in phase at
-100 MHz). ``scan_out`` is low whenever ``scan_en`` is low. The chains are built from ``SDFH`` flops, whose only output
-is inverted, so a bit is inverted once for each flop it passes. The chain definitions give each chain's order, the
-inversion parity of each element and the lockup latches where a chain passes between the ``clk`` and ``reg_clk``
-trees.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` in the shift mode, with ``scan_en`` high. ``scan_en``
+also holds the clock gates open. The chains are stitched by location after global placement, so the netlist before
+placement has no chains, and the RTL ties ``scan_out`` to 0. The stitching step replaces each tie with an AND of
+the chain's last flop and ``scan_en``, followed by a buffer, so ``scan_out`` is low whenever ``scan_en`` is low. It
+also places a buffer behind each ``scan_in`` pin.
+
+The chains are built from ``SDFH`` flops, whose only output is inverted, so a bit is inverted once for each flop
+it passes and ``scan_out`` carries the chain length modulo 2. A chain takes the flops of one clock first and then
+those of the other, so it passes between the ``clk`` and ``reg_clk`` trees at most once. At that point a lockup
+latch (``DLLx1_ASAP7_75t_L``) is clocked from the leaf net of the flop before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - ``scan_out`` parity
+     - Lockup latches
+   * - 0 to 4
+     - 894 each
+     - 0
+     - one each
+   * - 5
+     - 894
+     - 0
+     - none
+   * - 6 and 7
+     - 893 each
+     - 1
+     - none
+
+These are the chain definitions of the second pass (7,150 flops). In the shift mode sign-off finds the same hold
+misses as in the functional mode (``runs/signoff.rst``) and a setup slack of +4.7 ns at SS. No run record gives the
+result of the shift simulation on the routed netlist of the second pass.
+
+Estimates from the SRAM model
+-----------------------------
+
+``fakeram_256x64`` has only a typical Liberty view (0.7 V, 25 C), and both the flow and sign-off read it at SS and
+at FF with a 10% derate on its delays. Its 218 ps from clock to output is taken as 196 to 240 ps, while its 50 ps of
+setup and hold stay as they are. Its power is that of the same typical view at the workload's activity, to which
+the specification adds 1.475 mW for each SRAM (two accesses in eight cycles at 5 mW, 0.3 mW otherwise). The
+following figures rest on this model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Part that rests on the SRAM model
+   * - slack at SS and FF of the paths into and out of the SRAMs, and the macro clock lead
+     - the SRAM's clock to output, setup and hold
+   * - power, 46.2 mW
+     - the 34.0 mW of the eight SRAMs, 4.25 mW each, of which 2.78 mW comes from the typical view and 1.475 mW is
+       added
+   * - static drop on both rails
+     - the current of the SRAMs, which is where the worst drop on each rail lies
+
+No port reaches an SRAM without passing a register, so the arcs of the Liberty views do not rest on this model.

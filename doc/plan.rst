@@ -443,12 +443,12 @@ Floorplan
 ---------
 
 The macros are 16.72 x 42.0 um. At the planned size the eight macros stand in one row along the north edge of the
-core, flush with it and unrotated, in four mirrored pairs. In each pair the left macro is flipped (MY), so that the
-two pin edges face a shared channel, and neighbouring pairs stand back to back. Each channel and a halo around the row
-are covered by hard placement blockage, and no row reaches under a macro. The read-capture and bank access registers
-stand at the south mouth of each channel. The floorplan script derives the arrangement from the number of macros and
-the core width. At most four pairs fit in the north row, so at 36 and 40 taps the further macros stand on the south
-edge, flipped (MX), with their channel mouths facing north.
+core, unrotated, in four mirrored pairs. In each pair the left macro is flipped (MY), so that the two pin edges face
+a shared channel, and neighbouring pairs stand back to back. The channels and a halo round the row are covered by
+hard placement blockage, and no row reaches under a macro. The read-capture and bank access registers stand at the
+south mouth of each channel. The floorplan script derives the arrangement from the number of macros and the core
+width. At most four pairs fit in the north row, so at 36 and 40 taps the further macros stand on the south edge,
+flipped (MX), with their channel mouths facing north.
 
 The logic fills the south part of the core and follows the data from west to east: the observation input and
 scheduler at the west, the select, predict and gain stages across the centre, and the update, write-back, accumulator
@@ -456,48 +456,224 @@ and estimate FIFO at the east beside their pins. The register port and ``cfg_act
 the AXI pins. Pins are placed by script on the edges given in the interface manual, in interface order, on M4 and M6
 on the west and east edges and on M5 and M7 on the south edge.
 
-The first estimate was about 50,000 instances and 7,000 um2 of standard cells, with 5,618 um2 of macros. The
-synthesized design has 43,913 cells (7,150 of them flops) and 6,008 um2 of standard cells, and this is the corrected
-planned size at 32 taps. A generic Yosys synthesis had suggested that 36 taps might come nearer the first
-estimate, but the ASAP7 synthesis of the flow grows far less: 45,048 cells (12,352 um2 with nine macros) at 36 taps
-and 45,885 cells (13,122 um2 with ten macros) at 40. Each further four taps adds a bank, which is most of the added
-area, and about 2.5% more standard cells. No legal ``TAPS`` reaches 50,000 cells at synthesis, so ``TAPS`` stays at
-32. These counts come from ``make synth`` with ``VERILOG_TOP_PARAMS="TAPS 36"`` (and 40) on the RTL of commit
-580b26c. At the starting utilization of 56%, counted with the scan flops, the core is 164.59 x 131.49 um, an aspect ratio of 1.25, inside a die of
-168.67 x 135.73 um. The outline is fixed at RTL freeze.
+Size
+~~~~
+
+The first estimate was about 50,000 instances and 7,000 um2 of standard cells, with 5,618 um2 of macros. A generic
+Yosys synthesis had suggested that a larger ``TAPS`` might come nearer that estimate. The ASAP7 synthesis of the
+flow grows far less with ``TAPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Macros
+     - Cells at synthesis
+     - Area at synthesis (um2)
+     - Routed instances
+   * - 32
+     - 8
+     - 43,913
+     - 11,512
+     - 50,780
+   * - 36
+     - 9
+     - 45,048
+     - 12,352
+     - not routed
+   * - 40
+     - 10
+     - 45,885
+     - 13,122
+     - not routed
+
+The counts at 32 taps are those of the first synthesis run record (43,905 standard cells, 7,150 of them flops, and
+6,008 um2 of standard cells). Those at 36 and 40 come from ``make synth`` with ``VERILOG_TOP_PARAMS="TAPS 36"`` (and
+40) on the RTL of commit 580b26c. The routed count is that of the second pass (flow of commit 77ea94b), with 50,772
+standard cells and the eight macros, taps and fill left out. Each further four taps adds a bank, which is most of
+the added area, and 1.9% to 2.6% more cells.
+
+A count at synthesis does not decide ``TAPS``. At 40 taps the synthesis comes nearer 50,000 than at 32, but the
+specification gives the size of the hard macro (about 50,000 instances), and the routed macro at 32 taps already
+holds 50,780 instances. The 6,867 standard cells added after synthesis are mostly the hold buffers (4,922 after the
+clock tree and 270 at global route), the clock tree and the repair buffers. ``TAPS`` therefore stays at 32.
+
+At the starting utilization of 56%, counted with the scan flops, the core is 164.592 x 131.490 um, an aspect ratio
+of 1.25, inside a die of 168.666 x 135.733 um. The outline is fixed at RTL freeze.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The row is laid out in whole placement sites of 0.054 um, so that every macro edge that faces a row lies on the site
+grid. ``MACRO_CHANNEL`` (5.0 um) sets the channel between the pin edges of a pair and ``MACRO_ROW_HALO`` (2.0 um)
+the halo round the row. The floorplan script rounds them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Value
+   * - macro slot
+     - 16.72 um rounded up to whole sites
+     - 310 sites, 16.740 um
+   * - channel
+     - ``MACRO_CHANNEL`` rounded to whole sites
+     - 93 sites, 5.022 um
+   * - pair
+     - two slots and a channel
+     - 38.502 um
+   * - pairs in the north row
+     - (core width - 2 x halo) / pair, at most 4
+     - (164.592 - 4.0) / 38.502 = 4.17, so 4
+   * - row
+     - four pairs, centred on the core
+     - 154.008 um, 5.292 um from each core edge
+   * - macro bottom
+     - core top less the macro height, lowered until the pins lie on M4 tracks
+     - 91.632 um, 18 nm below the flush position
+
+Each macro is placed against the outer edge of its slot, so the 0.02 um left over in each slot lies beside the
+channel and the pin edges of a pair stand 5.062 um apart. The M4 tracks are 48 nm apart from an offset of 12 nm, and
+flush with the core edge the first macro pin would lie between two tracks. No row fits in the 18 nm above the
+macros. The halo also sets where the side pins end (2.0 um below the row, at 89.632 um) and matches the 2.0 um halo
+of each macro's supply grid. The second pass routed the channels with no overflow and no violation.
 
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps as in the platform, M7 straps, and M8 and
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps as in the platform, M7 straps, and M8 and
 M9 straps at the chip grid's pitch as the chip grid's share over the block. The M9 straps lie under the bump
 columns and the M8 straps under the bump rows of the integration notes, so that a bump feeds the crossing below it
-directly. The supply pins are on M9. Each macro is
-joined by a macro grid from M5 to its M4 pins. Vias between M6 and M7 and between M8 and M9 are given a cut pitch,
-because the stock via arrays break the cut spacing rules.
+directly. The supply pins are on M9. Each macro is joined by a macro grid from M5 to its M4 pins. Vias between M6
+and M7 and between M8 and M9 are given a cut pitch, because the stock via arrays break the cut spacing rules.
 
 A cycle accesses at most two macros, and at the sustained rate each bank is accessed in two cycles of every eight.
-The static analysis therefore takes each macro at 2/8 x 5 mW + 6/8 x 0.3 mW = 1.475 mW. This is an estimate from the
-abstract SRAM model.
+The specification therefore takes each macro at 2/8 x 5 mW + 6/8 x 0.3 mW = 1.475 mW, and the power and drop
+analysis of sign-off adds this to the power that the macro's typical Liberty view gives at the workload's activity.
+Both parts are estimates from the abstract SRAM model.
 
 Clocking
 --------
 
 The ``clk`` tree is built with the register wire model on M5 and large clock buffers. The macro clock pins are taken
-off the tree before it is built and hung on the register tree afterwards, about 80 ps ahead of the registers that
-drive them, which covers the macros' hold requirement without hold buffers. The ``reg_clk`` tree is balanced to the
-mean ``clk`` latency at the registers that cross between the two clocks.
+off the tree before it is built and hung on the register tree afterwards, ahead of the registers that drive them
+(see below). The ``reg_clk`` tree is balanced to the mean ``clk`` latency at the registers that cross between the
+two clocks.
 
 Clock gates are instantiated through ``clock_gate`` wherever a register group has an enable, with ``scan_en`` on the
 test enable. Scan is full. Flip-flops are swapped for ``SDFH`` scan flops and stitched by location into eight chains
 of equal length, with a lockup latch wherever a chain passes from one clock tree to the other.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+Each macro clock pin gets a separate branch, ``MACRO_CLOCK_LEAD`` (80 ps) ahead of the mean clock arrival at its
+access registers. The lead is set on the SS estimates of the clock tree stage, aiming within 10 ps, by choosing
+the branch point on the ungated net and adding delay stages.
+
+The macro's typical view gives 50 ps of setup and hold, which its delay derate leaves unchanged, and 218 ps from
+clock to output, 196 to 240 ps derated. Its input pins are driven straight from the access registers, so the hold at
+a macro input sees only the register's clock to output. At FF this is shorter than the 58 ps that the macro's hold
+and the hold uncertainty ask for, and the lead must make up the difference. A lead moves four checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A longer lead
+     - Worst slack, SS
+     - Worst slack, FF
+   * - hold at the macro inputs
+     - adds slack
+     - +91.4 ps
+     - +10.0 ps
+   * - hold at the read-capture registers
+     - takes slack
+     - +46.7 ps
+     - +116.8 ps
+   * - setup at the macro inputs
+     - takes slack
+     - +430.0 ps
+     - +659.0 ps
+   * - setup at the read-capture registers
+     - adds slack
+     - +764.6 ps
+     - +740.7 ps
+
+The slacks are those of the whole sign-off run of the second pass in the functional mode. Setup is far from
+binding in either direction, so the lead lies between the two hold checks. The hold at the macro inputs is worst at
+FF, where the registers are fastest while the macro's hold stays at 50 ps, and where the lead shrinks with the
+tree. The hold at the read-capture registers is worst at SS, where the lead is longest and the macro's clock to
+output is the same at both corners. The routed second pass measured leads of 47 to 94 ps at SS and 13 to 47 ps at FF
+(``runs/signoff.rst``). The spread comes from the branch points, which lie a tree level apart, so a branch is
+either too early or too late. The SS hold at the capture registers allows the lead to grow by up to about 45 ps. At FF
+the shortest leads were not enough alone, and 101 of the 552 timed macro input pins of the second pass's final
+netlist are fed through a hold buffer.
+
+Timing repair margins
+~~~~~~~~~~~~~~~~~~~~~
+
+Timing is repaired after the clock tree and at global route, on placement and global-route parasitics with the slow
+and fast corners loaded. The margins are added to the limits in that repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``HOLD_SLACK_MARGIN``
+     - 5 ps
+     - 12 ps took the hold buffers after the tree from 3,486 to 7,095, half of them on scan inputs
+   * - ``SETUP_SLACK_MARGIN``
+     - 5 ps
+     - not recorded
+   * - ``SLEW_MARGIN``
+     - 10%
+     - one signal pin was 5% over its slew limit once extracted (335.9 ps against 320 ps at SS, first pass)
+
+A larger hold margin adds buffers on all paths near their limit, most of them on scan inputs, so the margin stays at
+5 ps and the few misses left after extraction go to the ECO on extracted parasitics. The second pass shows what 5 ps
+leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second pass, functional mode
+     - After the tree
+     - Global route
+     - Extracted
+   * - setup WNS at SS
+     - +5.1 ps
+     - +4.7 ps
+     - -16.7 ps (``class_step`` to ``select_mag``)
+   * - hold WNS
+     - +0.9 ps
+     - not recorded
+     - -10.4 ps SS (``scan_in[0]`` to a ``reg_clk`` register), -11.2 ps FF (``rst_n`` to ``core_reset``)
+   * - hold buffers added
+     - 4,922
+     - 270
+     -
+   * - electrical check
+     -
+     -
+     - passed
+
+The figures after the tree and at global route are those of the run table (``runs/table.csv``), and the extracted
+ones those of the whole sign-off run. The SS hold miss comes from ``reg_clk``, which the tree sets 25 ps early on
+estimates (``REG_CLK_ESTIMATE_LEAD``), so that the repair sees these paths 25 ps too good. The setup margin held on
+estimates and did not cover the 21 ps or more that the ``class_step`` paths lost on extraction. With the 10% slew
+margin, no signal pin of the second pass broke its slew limit.
 
 Timing budgets at SS, 0.63 V, 100 C
 -----------------------------------
 
 The period is 1,017 ps with 30 ps of setup uncertainty and 5% derate. After about 25 ps of setup, 18 ps of clock
 derate and 73 ps of scan-flop clock to output, about 825 ps of logic and wire remain between registers. The macros
-have only a typical view and take 10% derate (clock to output 240 ps, setup and hold 55 ps).
+have only a typical view and take 10% derate on their delays (clock to output 240 ps). Their setup and hold of
+50 ps are not derated.
 
 .. list-table::
    :header-rows: 1
