@@ -57,6 +57,7 @@ step xprop tests/xprop/run.sh
 step xprop_no_reset fails_with "FAIL est_valid unknown" tests/xprop/no_reset.sh
 step unit_datapath tests/units/dp_datapath.sh
 step unit_scheduler tests/units/core_sched.sh
+step rc_fit_self_test python3 scripts/rc_fit.py selftest
 
 # flow through placement, with its gates and the floorplan check
 step flow make ci-flow
