@@ -19,8 +19,22 @@ report_clock_latency -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
-# macros against their access registers
+# register latency by clock, the macros left out
 set registers [register_clock_pins]
+set by_clock [dict create]
+foreach pin_name [dict keys $registers] {
+  foreach clock [get_property [get_pins $pin_name] clocks] {
+    dict lappend by_clock [get_name $clock] [late_arrival $pin_name]
+  }
+}
+dict for {clock arrivals} $by_clock {
+  set arrivals [lsort -real $arrivals]
+  puts [format "CLOCK %s registers %s count %d earliest %.1f latest %.1f spread %.1f mean %.1f" $corner $clock \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr { [lindex $arrivals end] - [lindex $arrivals 0] }] \
+    [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]]
+}
+
+# macros against their access registers
 foreach macro_name [macro_names] {
   set access [mean_late_arrival [access_pins $macro_name $registers]]
   set macro [late_arrival $macro_name/clk]
