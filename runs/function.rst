@@ -30,8 +30,11 @@ Mutants
    * - ten runs
      - 25
      - 17
-   * - twelve runs, with ``symbols``, ``mantissas`` and more register-port steps
+   * - twelve runs, with ``symbols``, ``mantissas`` and more register-port steps (second pass)
      - 28
+     - 19
+   * - the same runs, with the copy timing check in ``class`` (``build/mutants_h4``)
+     - 29
      - 19
 
 The ``symbols`` case runs pilot passes over all 14 symbols and meets every observation symbol at the head of the
@@ -39,7 +42,64 @@ buffer. ``mantissas`` sets ``S`` through ``Qn`` and ``R`` with ``M`` = 0, so tha
 rounding point of ``t``. The ``axi`` run gained an init request during the first sweep, late ``axi_bready`` on
 command writes, and counter checks around ``CTRL`` writes.
 
-The three survivors cannot change an output:
+The last row is ``signoff run signoff/malchin_kct.toml --only mutants --out build/mutants_h4`` with the default
+draw, which is the draw of the second pass because the RTL is unchanged. The check passed with these verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Second pass
+     - ``build/mutants_h4``
+   * - 15
+     - proved equivalent by the check
+     - proved equivalent by the check
+   * - 23
+     - proved equivalent by the check
+     - proved equivalent by the check
+   * - 30
+     - survived
+     - survived, cannot change an output (below)
+   * - 31
+     - survived
+     - caught by ``test=class``
+   * - 102
+     - survived
+     - survived, cannot change an output (below)
+
+No new survivor appeared. The same change of the bench passed ``signoff run signoff/malchin_kct.toml --only
+bench,coverage --out build/bench_h4``: all twelve runs pass, and coverage is unchanged at 858 of 866 lines and 234
+of 238 branches.
+
+Copy timing
+~~~~~~~~~~~
+
+Mutant 31 inverts bit 2 of the next value of the drain counter (``quiet`` in ``pass_sched``, the multiplexer after
+``quiet <= '0``). After an issue the counter restarts at 4 and reaches 16 after 20 cycles instead of 16. While the
+scheduler is idle it runs through 20, 17, 22 and 19 back to 16, and ``drained`` is high in one cycle of five. A
+copy, sweep or class access that waits for the drain after a pass therefore starts four cycles late, and one
+requested while the scheduler is idle up to four cycles late. Nothing else changes, and only a timing check can
+see it.
+
+The plan starts the copy ``L + 2`` cycles after the last issue (``L`` is 15 at 32 taps). The held pass is launched in
+the next cycle and issues its first slot in the cycle after that, which is ``L + 4`` = 19 cycles after the last issue
+of the pass that held it. With ``est_ready`` held high the estimates keep the spacing of the issues. The ``class`` run
+now checks at the COMMIT_HELD step that the first estimate of the held pass comes exactly 19 cycles after the last
+estimate of the running pass. The held pass must have no observation on carrier 0, because a pilot slot at its start
+would wait for its observation, and the bench fails the run if it has. The runs that lower ``est_ready`` (``stalls``
+and ``bank_conflict``) contain no COMMIT_HELD, and would print that the check was not made.
+
+The mutation was applied by hand to a copy of ``rtl/pass_sched.sv`` outside the repository, as
+``quiet <= (issue ? 0 : (!drained ? quiet + 1 : quiet)) ^ 4``, and the bench was built with Verilator for it and for
+the real RTL. On the mutant only ``class`` of the twelve runs fails::
+
+    check failed at cycle 18036: held pass 3 began 23 cycles after the last estimate of pass 2, expected 19
+    BENCH FAIL held pass 3 began 23 cycles after the last estimate of pass 2, expected 19 (1 failed checks)
+
+On the real RTL the run prints ``held pass 3 began 19 cycles after the last estimate of pass 2`` and passes.
+
+Survivors that cannot change an output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - 15, bit 28 of ``(o - pass + 28) % 14`` stuck at 0 in the symbol masks of ``pass_sched``. The sum lies between 13
   and 43, so the remainder is 0 to 13 and bit 28 is always 0.
@@ -47,7 +107,31 @@ The three survivors cannot change an output:
   index and fraction values that stage can hold, the change of 2 never moves ``t_value[23:15]``, the only part of
   ``t`` that is used.
 - 102, bit 2 of ``quiet + 1`` inverted in the drain counter. ``quiet`` is read only as ``quiet == 16``, and the
-  mutated count still reaches 16 after exactly 16 steps from 0.
+  mutated count still reaches 16 after exactly 16 steps from 0. It holds at 16 while no slot issues, because the
+  mutated sum is not selected then. The copy timing check above passes on it too.
+- 30, ``class_step[0]`` stuck at 1 in the capture condition of ``class_rdata`` in ``tap_store``. The read class is
+  then also loaded at step 2 of a class access. Step 2 is always followed by step 3 or by a core reset, and either one
+  loads ``class_rdata`` with the same value as in the design. The two differ only while ``class_step`` is 3. The
+  register port is the only reader of ``class_rdata``, and it loads ``CLASS_STATUS`` [6:4] only while its access
+  is busy and ``class_ack`` equals ``class_req``. ``class_ack`` toggles only at the end of an access, after
+  ``class_busy`` has fallen, and ``class_req`` cannot toggle back earlier because a ``CLASS_CMD`` is refused while
+  an access is busy. A reset of either side clears both toggles and the busy flag, and a command accepted after it
+  is acknowledged only at the end of its own access. So ``class_rdata`` is never loaded while it differs.
 
-These arguments were worked by hand and, for 23, by an exhaustive script over the stage's inputs. The mutant
-check's own proof did not settle them within its time.
+The arguments for 15 and 102 were worked by hand, and the one for 23 also by an exhaustive script over the stage's
+inputs. The mutant check's own proof settled 15 and 23 in both runs, but not 30 and 102.
+
+For 30 the argument was also checked with SymbiYosys on a copy of the RTL with probe ports, made by
+``tests/formal/mutant30/run.sh`` from ``probes.patch`` in the build folder. Beside the real
+registers, the copy holds a second ``class_rdata`` with the mutant's load condition and a second class field of
+``CLASS_STATUS`` that ``reg_axi`` loads from it under the real conditions, and it asserts that the two class fields
+are equal. The harness drives ``clk`` at every step and ``reg_clk`` as its edge-aligned half, holds ``scan_en`` low,
+and leaves every other input and the read data of the eight RAMs free at every step. It starts from any state, holds
+both resets low for the first four ``clk`` cycles and checks the assertion from the eighth cycle on. Seven scheduler
+nets were cut free (``pass_active``, ``sweeping``, ``configured``, ``drained``, ``commit_pending``, ``sweep_due`` and
+``core_initializing``), which only adds behaviour, and ``abc pdr`` proved the assertion in 64 s. Without the cuts the
+proof was still undecided when it was stopped after 40 minutes. The harness fails on a bad input. With the capture at
+step 2 alone, and the init sweep cut to one row to bring a class read within reach, ``abc bmc3`` finds a class read
+whose two class fields differ, at step 33 with the cuts and at step 49 without them. ``run.sh`` runs the proof with
+the cuts and its control with the cuts (3.5 minutes), and fails unless the first passes and the second fails. It is
+not part of CI or ``make signoff``.

@@ -15,6 +15,12 @@ module malchin_kct_tb;
   localparam int POLL_LIMIT = 8000;
   localparam int AXI_LIMIT = 1000;
   localparam int SWEEP_CYCLES = 256 * ((TAPS / 4 + 1) / 2);
+  localparam int LATENCY = 15;
+
+  // A held pass behind a copy issues its first slot LATENCY + 4 cycles after the last issue of the pass before,
+  // because the drain takes LATENCY + 2 cycles and the copy and the launch one each. With est_ready held high
+  // the estimates keep the same spacing.
+  localparam int COPY_GAP = LATENCY + 4;
 
   // stim opcodes
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -237,6 +243,9 @@ module malchin_kct_tb;
   int tag_passes;
   int tag_pilot_from;
   int tag_link;
+  int copy_after;
+  int copy_pass;
+  bit copy_checked;
 
   // figures
   bit figures_ready;
@@ -322,6 +331,29 @@ module malchin_kct_tb;
 
   function automatic logic [31:0] byte_mask(input logic [3:0] strobe);
     return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // copy between a pass and the held pass
+  function automatic void check_copy_gap(input int pass);
+    int first_link;
+    copy_checked = 1'b1;
+    first_link = LINKS;
+    for (int n = queue_length - 1; n >= 0; n--) begin
+      if (queue_pass[n] == pass) begin
+        first_link = int'(queue_words[n][45:40]);
+      end
+    end
+    if (first_link < LINKS / 4) begin
+      fail($sformatf("pass %0d after COMMIT_HELD has observations on carrier 0, so its start does not show the copy",
+                     pass));
+    end else if (pass_received[copy_after] != SLOTS) begin
+      fail($sformatf("pass %0d ended with %0d estimates before the copy", copy_after, pass_received[copy_after]));
+    end else if (cycle - pass_last[copy_after] != COPY_GAP) begin
+      fail($sformatf("held pass %0d began %0d cycles after the last estimate of pass %0d, expected %0d", pass,
+                     cycle - pass_last[copy_after], copy_after, COPY_GAP));
+    end else begin
+      $display("held pass %0d began %0d cycles after the last estimate of pass %0d", pass, COPY_GAP, copy_after);
+    end
   endfunction
 
   function automatic bit estimates_done_so_far();
@@ -590,6 +622,9 @@ module malchin_kct_tb;
         end
         if (pass_received[pass] == 0) begin
           pass_first[pass] = cycle;
+          if (pass == copy_pass) begin
+            check_copy_gap(pass);
+          end
         end
         if (pass == toggle_pass && pass_received[pass] == toggle_start) begin
           toggle_left = 40;
@@ -1240,6 +1275,13 @@ module malchin_kct_tb;
           send_strobes(1, word[8]);
           symbol = word[8] ? 0 : next_symbol(symbol);
           request_pass(1'b1);
+          if (stall_mode || throttle_mode) begin
+            $display("copy timing of COMMIT_HELD not checked, est_ready is not held high in this run");
+          end else begin
+            copy_after = pass;
+            copy_pass = passes_requested - 1;
+            copy_checked = 1'b0;
+          end
           expect_write(ADDR_CTRL, CTRL_COMMIT, 4'hF, OKAY);
           if (pass >= 0 && pass_received[pass] >= SLOTS) begin
             fail($sformatf("commit of COMMIT_HELD came after the last estimate of pass %0d", pass));
@@ -1260,6 +1302,10 @@ module malchin_kct_tb;
       @(posedge clk);
     end
     repeat (64) @(posedge clk);
+    if (copy_pass >= 0 && !copy_checked) begin
+      fail($sformatf("held pass %0d after COMMIT_HELD gave no estimate, so the copy timing was not checked",
+                     copy_pass));
+    end
     expect_read(ADDR_OBS_DROPPED, {16'h0, count_words[0]}, OKAY);
     expect_read(ADDR_OBS_SKIPPED, {16'h0, count_words[1]}, OKAY);
     expect_read(ADDR_WAITS_ENDED, {16'h0, count_words[2]}, OKAY);
@@ -1813,6 +1859,9 @@ module malchin_kct_tb;
     tag_passes = 0;
     tag_pilot_from = 0;
     tag_link = 0;
+    copy_after = -1;
+    copy_pass = -1;
+    copy_checked = 1'b0;
     figures_ready = 1'b0;
     stim_length = 0;
     estimate_length = 0;
