@@ -60,7 +60,7 @@ set registers [register_clock_pins]
 
 # macro clocks
 # each macro gets a branch of its own from the tree of its access registers, MACRO_CLOCK_LEAD ahead of their mean.
-# the branch starts on the ungated net with the closest arrival and is lengthened by delay stages.
+# the branch starts on an ungated net of that tree and is lengthened by delay stages.
 # the port net itself is left out, because a branch from the port would load the whole tree with its wire.
 set lead $::env(MACRO_CLOCK_LEAD)
 set branch_delay 30.0
@@ -118,9 +118,43 @@ foreach {db_macro_name original_net} $::macro_clock_nets {
     BUFx12_ASAP7_75t_L]
   [$macro findITerm clk] connect [[$buffer findITerm Y] getNet]
   lappend macros [dict create name $macro_name inst $macro access $access_pins target $target \
-    candidates $candidates index $index buffer $buffer stages 0 moves 0 done 0]
+    candidates $candidates index $index buffer $buffer stages 0 done 0]
   incr macro_index
 }
+
+# Each branch is tried on every candidate net, and the latest that does not arrive after the target is kept,
+# because delay stages can only make a branch later. The branch drives a long wire to the macro row, and a fixed
+# guess of its delay missed the lead by up to 120 ps once the leaf wires were estimated with the fitted resistance.
+proc hang_branch { buffer candidate } {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $candidate 0]
+  move_buffer $buffer [lindex $candidate 2]
+}
+
+set updated {}
+foreach entry $macros {
+  dict with entry {
+    set arrivals {}
+    foreach candidate $candidates {
+      hang_branch $buffer $candidate
+      estimate_parasitics -placement
+      lappend arrivals [late_arrival $name/clk]
+    }
+    set index -1
+    for { set position 0 } { $position < [llength $candidates] } { incr position } {
+      set arrival [lindex $arrivals $position]
+      if { $arrival <= $target + 10 && ($index < 0 || $arrival > [lindex $arrivals $index]) } {
+        set index $position
+      }
+    }
+    if { $index < 0 } {
+      set index [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
+    }
+    hang_branch $buffer [lindex $candidates $index]
+  }
+  lappend updated $entry
+}
+set macros $updated
 
 # rounds of one estimate each
 for { set round 0 } { $round < 4 } { incr round } {
@@ -135,14 +169,6 @@ for { set round 0 } { $round < 4 } { incr round } {
         set pin_location [db_location [$inst findITerm clk]]
         add_stage [$buffer getName]_delay_$stages [[$inst findITerm clk] getNet] $pin_location
         incr stages
-        set changed 1
-      } elseif { !$done && $arrival > $target + 10 && $stages == 0 && $moves == 0
-                 && $index + 1 < [llength $candidates] } {
-        incr index
-        incr moves
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $candidates $index 0]
-        move_buffer $buffer [lindex $candidates $index 2]
         set changed 1
       } else {
         set done 1

@@ -185,34 +185,93 @@ dict for {name state} $routed_nets {
 }
 utl::info FLW 954 "$new_insts new and $resized resized cells, [llength $changed] routed nets changed, $touched nets to route again, $kept keep their wires"
 
-# A pin beside the change can be left with no access point between the kept wires of its own net, and the
-# router then stops (DRT-1231) before it routes. The nets of the pins that it names lose their wires too, and
-# the route starts again.
+# The detailed router holds no access points for the pins of nets that keep their wires, and it stops
+# (DRT-1231) when it rips such a net up beside a pin while it mends the change. So every signal net with a pin on
+# a cell within 1 um of a new or resized cell is routed again, whatever its size, clock nets aside.
+set margin [ord::microns_to_dbu 1.0]
+set bin_size [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for { set x [expr { [$box xMin] / $bin_size }] } { $x <= [$box xMax] / $bin_size } { incr x } {
+    for { set y [expr { [$box yMin] / $bin_size }] } { $y <= [$box yMax] / $bin_size } { incr y } {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  for { set x [expr { $x0 / $bin_size }] } { $x <= $x1 / $bin_size } { incr x } {
+    for { set y [expr { $y0 / $bin_size }] } { $y <= $y1 / $bin_size } { incr y } {
+      if { ![dict exists $bins $x,$y] } {
+        continue
+      }
+      foreach other [dict get $bins $x,$y] {
+        set other_box [$other getBBox]
+        if { [$other_box xMin] <= $x1 && [$other_box xMax] >= $x0 && [$other_box yMin] <= $y1 && [$other_box yMax] >= $y0 } {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set ripped 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+}
+utl::info FLW 957 "[dict size $neighbours] cells beside the change, $ripped of their nets routed again"
+
+# Should the router still stop on a pin without access points, the nets that it names lose their wires and the
+# route starts again, once. After that every signal net is routed again within its guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 proc route_change { route_args } {
   set block [ord::get_db_block]
-  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
     set failed [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
     if { !$failed } {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3 } {
       error $message
     }
-    foreach {match pin_name} $pins {
-      set iterm [db_pin [string map {\\ {}} $pin_name]]
-      set net [$iterm getNet]
-      utl::info FLW 958 "attempt $attempt: $pin_name has no access point, [$net getName] is routed again"
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+    if { $attempt == 1 } {
+      foreach {match pin_name} $pins {
+        set net [[db_pin [string map {\\ {}} $pin_name]] getNet]
+        utl::info FLW 958 "$pin_name has no access point, [$net getName] is routed again"
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
+    } else {
+      set count 0
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+      utl::warn FLW 960 "the incremental route stopped twice on DRT-1231, so all $count nets are routed again"
     }
   }
-  utl::error FLW 959 "pins without access points after [expr { $attempt - 1 }] attempts"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
 route_change $route_args
