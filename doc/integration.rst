@@ -13,52 +13,72 @@ that each comes from is named with it. The block is not signed off yet. Its open
 Views
 -----
 
-``make views`` writes the views from the final database of a routed pass into ``build/views``.
+``make views`` writes the views from the signed database, the final database of the ECO stage, into
+``build/views``. Each timed view is written in an openroad session that loads one corner, because with several
+corners loaded the fast view gets the slow clock-to-output. The LEF, both Liberty files, the four SDC files and
+the chain definitions are also committed under ``views/``, and sign-off compares each with the one just built.
+``scripts/check_views.sh`` reads every view back with the tool that consumes it (LEF and Liberty into OpenROAD
+and OpenSTA around a small top that times the block's ports against the budgets below, the SDC files into
+OpenSTA on the netlist with its SPEF, and the netlist into Yosys) and ends with a count of passed and failed
+checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 18 30 52
 
    * - View
+     - File
      - Content
-     - Made from
-   * - GDS
-     - The whole layout with the kit's standard-cell layouts merged in. The eight SRAMs are references to an empty
-       ``fakeram_256x64`` cell, because the kit's SRAM has a LEF and a Liberty view but no layout.
-     - the final database
-   * - LEF abstract
-     - The outline, the signal pins with their layers and positions, the ``VDD`` and ``VSS`` pins on M9, and
-       obstructions over the layers that the block uses.
-     - the final database
-   * - Liberty, SS and FF
-     - One cell, ``malchin_kct``, with the setup and hold arcs of the inputs and the clock-to-output arcs of the
-       outputs against ``clk`` or ``reg_clk``. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
-     - ``write_timing_model`` on the final database with its extracted parasitics and the functional
-       constraints, in a session of its own for each corner
+   * - abstract
+     - ``malchin_kct.lef``
+     - The outline, 168.666 x 135.733 um, the signal pins on the edges and layers of the pin table below, and
+       ``VDD`` and ``VSS`` as pins on their M9 straps. M1 to M7 are obstructed over the whole block, M8 only on its
+       supply straps, and M9 is free outside the straps.
+   * - timing models
+     - ``malchin_kct_ss.lib``, ``malchin_kct_ff.lib``
+     - One cell, ``malchin_kct``, with setup and hold at every input, clock to output at every output, and the
+       pin capacitances, from ``write_timing_model`` on the extracted layout. SS is 0.63 V and 100 C, FF is
+       0.77 V and 0 C. The arcs are nominal, so the chip's own derates must be applied to the block.
+   * - constraints
+     - ``malchin_kct_func_ss.sdc``, ``malchin_kct_func_ff.sdc``, ``malchin_kct_shift_ss.sdc``,
+       ``malchin_kct_shift_ff.sdc``
+     - One file for each mode and corner. Each stands alone and sources nothing. An input delay is the budget
+       plus the mean clock arrival at the block's registers at that corner, and an output delay is the budget less
+       it, both counted from the clock at the block's clock pin. The functional files hold ``scan_en`` at 0, the
+       shift files at 1, and every exception keeps its reason.
    * - netlist
-     - The Verilog netlist of the final layout, with the scan flops stitched into their chains.
-     - the final database
-   * - scan chain definitions
-     - The order of each chain from ``scan_in`` to ``scan_out``, with the lockup latches and the inversion parity
-       of each element (see below).
-     - the stitching step of global placement
-   * - SPEF
-     - The parasitics extracted from the final layout.
-     - the final database
-   * - SDC, one for each mode
-     - The functional and the shift constraints. Each file stands alone and sources nothing, and the port budgets
-       in it are written out as numbers.
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``malchin_kct.v``
+     - The scan-inserted Verilog netlist of the signed layout, without physical-only cells.
+   * - chain definitions
+     - ``malchin_kct.scan``
+     - The eight scan chains in shift order (see below).
+   * - parasitics and layout
+     - ``malchin_kct.spef``, ``malchin_kct.gds``
+     - The extraction and the GDS of the signed layout. The eight SRAMs are references to an empty
+       ``fakeram_256x64`` cell, because the kit's SRAM has a LEF and a Liberty view but no layout.
 
 The chip must route no signal over the block. Its signals use M2 to M7, and its supply straps take M5 to M9.
 
-Scan chain definitions
-~~~~~~~~~~~~~~~~~~~~~~
+In the shift mode OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so the registers behind
+the gates have no clock arrival there. The shift files count their mean arrival over the registers that keep a
+clock, and say so in a comment. Sign-off times those registers by its own means, and a chip that times the shift
+mode with OpenSTA and the shift SDC must allow for it.
 
-The file lists each chain with its ports, its length in flops, the parity of ``scan_out`` and the gate that
-drives ``scan_out``, and then its elements in shift order. Each element is named with its kind (scan flop or lockup
-latch), its clock and its parity, which is the number of inversions, modulo 2, from ``scan_in`` to the value that it
-holds. The exact format is given at the head of the file.
+Chain definitions
+~~~~~~~~~~~~~~~~~
+
+The file is written by tracing the final netlist from each ``scan_in`` and stops on any difference from the chain
+list that the stitching step wrote. Lines that start with ``#`` are comments. The header lines are
+``design malchin_kct``, ``scan_enable scan_en high`` and ``chains 8``. Each chain opens with a line such as::
+
+    chain 0 scan_in[0] scan_out[0] length 894 lockups 1 scan_out_parity 0 output_gate scan_out_gate_0
+
+and is followed by one line for each element in shift order from ``scan_in``, and by ``end 0``. An element line
+reads ``KIND BIT CLOCK PARITY INSTANCE``. ``KIND`` is ``flop`` or ``lockup``, ``BIT`` is the flop's shift position
+from 0 (``-`` for a lockup latch), ``CLOCK`` is ``clk`` or ``reg_clk``, ``PARITY`` is 1 where the element holds
+``scan_in`` inverted, and ``INSTANCE`` is the netlist name without the Verilog escape. ``SDFH`` flops drive only
+``QN``, so the parity changes after every flop, and ``scan_out_parity`` is the chain length modulo 2.
+``scan_out`` passes through an AND gate with ``scan_en``, so it reads 0 in the functional mode.
 
 Pins
 ----
