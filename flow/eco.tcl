@@ -37,8 +37,8 @@ proc net_state { net } {
   return [lsort $state]
 }
 
-# Global routing in this session rewrites the guides of nets that keep their wires, and the detailed router
-# then finds their pins outside the guides (DRT-0206). Those nets get their own guides back before routing.
+# Global routing in this session rewrites the guides of unchanged nets, which then get their own back before
+# routing, so that the route keeps their topology.
 proc net_guides { net } {
   set guides {}
   foreach guide [$net getGuides] {
@@ -183,104 +183,34 @@ dict for {name state} $routed_nets {
   }
   incr kept
 }
-utl::info FLW 954 "$new_insts new and $resized resized cells, [llength $changed] routed nets changed, $touched nets to route again, $kept keep their wires"
+utl::info FLW 954 "$new_insts new and $resized resized cells, [llength $changed] routed nets changed, $kept unchanged nets keep their guides"
 
-# The detailed router holds no access points for the pins of nets that keep their wires, and it stops
-# (DRT-1231) when it rips such a net up beside a pin while it mends the change. So every signal net with a pin on
-# a cell within 1 um of a new or resized cell is routed again, whatever its size, clock nets aside.
-set margin [ord::microns_to_dbu 1.0]
-set bin_size [ord::microns_to_dbu 5.0]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for { set x [expr { [$box xMin] / $bin_size }] } { $x <= [$box xMax] / $bin_size } { incr x } {
-    for { set y [expr { [$box yMin] / $bin_size }] } { $y <= [$box yMax] / $bin_size } { incr y } {
-      dict lappend bins $x,$y $inst
-    }
+# The detailed router stops with DRT-1231 (a pin without access point) when, mending the violations around the
+# change, it rips up a net that kept its wires next to one of that net's pins. Three rules for the nets to take up
+# (changed nets with their small neighbours, changed nets alone with a restart, and every net on a cell within
+# 1 um of the change) all stopped so, on pins of untouched nets up to the router's second iteration. So every
+# signal and clock net is routed again, each within the guides it kept, and only the changed nets have new ones.
+set count 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr count
   }
 }
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $margin }]
-  set y0 [expr { [$box yMin] - $margin }]
-  set x1 [expr { [$box xMax] + $margin }]
-  set y1 [expr { [$box yMax] + $margin }]
-  for { set x [expr { $x0 / $bin_size }] } { $x <= $x1 / $bin_size } { incr x } {
-    for { set y [expr { $y0 / $bin_size }] } { $y <= $y1 / $bin_size } { incr y } {
-      if { ![dict exists $bins $x,$y] } {
-        continue
-      }
-      foreach other [dict get $bins $x,$y] {
-        set other_box [$other getBBox]
-        if { [$other_box xMin] <= $x1 && [$other_box xMax] >= $x0 && [$other_box yMin] <= $y1 && [$other_box yMax] >= $y0 } {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-set ripped 0
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-}
-utl::info FLW 957 "[dict size $neighbours] cells beside the change, $ripped of their nets routed again"
+utl::info FLW 957 "all $count routed nets are routed again within their guides"
 
-# Should the router still stop on a pin without access points, the nets that it names lose their wires and the
-# route starts again, once. After that every signal net is routed again within its guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-proc route_change { route_args } {
-  set block [ord::get_db_block]
-  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
-    set failed [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
-    if { !$failed } {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3 } {
-      error $message
-    }
-    if { $attempt == 1 } {
-      foreach {match pin_name} $pins {
-        set net [[db_pin [string map {\\ {}} $pin_name]] getNet]
-        utl::info FLW 958 "$pin_name has no access point, [$net getName] is routed again"
-        if { [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    } else {
-      set count 0
-      foreach net [$block getNets] {
-        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          incr count
-        }
-      }
-      utl::warn FLW 960 "the incremental route stopped twice on DRT-1231, so all $count nets are routed again"
-    }
-  }
-}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
-route_change $route_args
+detailed_route {*}$route_args
 
 # antennas, as the stock stage repairs them
 set rounds 0
 while { [check_antennas] && $rounds < 3 } {
   repair_antennas
-  route_change $route_args
+  detailed_route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
