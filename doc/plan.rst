@@ -569,8 +569,12 @@ Macro clock lead
 ~~~~~~~~~~~~~~~~
 
 Each macro clock pin gets a separate branch, ``MACRO_CLOCK_LEAD`` (80 ps) ahead of the mean clock arrival at its
-access registers. The lead is set on the SS estimates of the clock tree stage, aiming within 10 ps, by choosing
-the branch point on the ungated net and adding delay stages.
+access registers. The lead is set on the estimates of the clock tree stage, aiming within 10 ps. The branch buffer
+is tried on every ungated net of the access registers' tree, standing at that net's driver, and is kept on the
+latest net whose arrival does not pass the target, because delay stages at the macro pin can only make it later.
+A fixed guess of the branch's own delay (30 ps) served while leaf wires were estimated at the platform's
+resistance, and left leads of -42 to +22 ps once they were estimated at the fitted one, because the branch drives
+a wire of up to 130 um to the macro row.
 
 The macro's typical view gives 50 ps of setup and hold, which its delay derate leaves unchanged, and 218 ps from
 clock to output, 196 to 240 ps derated. Its input pins are driven straight from the access registers, so the hold at
@@ -610,6 +614,45 @@ output is the same at both corners. The routed second pass measured leads of 47 
 either too early or too late. The SS hold at the capture registers allows the lead to grow by up to about 45 ps. At FF
 the shortest leads were not enough alone, and 101 of the 552 timed macro input pins of the second pass's final
 netlist are fed through a hold buffer.
+
+Parasitic estimates
+~~~~~~~~~~~~~~~~~~~
+
+The placement estimate takes a wire resistance and capacitance per um, one pair for signal nets and one for the
+trunk of the clock tree (the leaf nets that reach clock pins take the signal pair). Both pairs were fitted to the
+extraction of the routed second pass, net by net, as ``runs/rc_calibration.rst`` records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire RC
+     - Platform
+     - Flow
+     - Reason
+   * - signal, ohm/um
+     - 32.3
+     - 47.5
+     - the routed wire is longer than the Steiner tree and runs mostly on M2 and M3, so the estimate was 31% low
+   * - signal, fF/um
+     - 0.173
+     - 0.170
+     - within 3% of the extraction before and after
+   * - clock trunk, ohm/um
+     - 19.3 (M5)
+     - 32.1
+     - the trunk runs on M4 and M5 with its vias
+   * - clock trunk, fF/um
+     - 0.172 (M5)
+     - 0.130
+     - the trunk is routed with room around it, and the M5 value put 32% too much capacitance on it
+
+The per-layer values of the global-route estimate stay at the platform's. The fitted ones bring the net totals
+closer but made the worst setup paths look about 20 ps better than extracted, for a cause not yet found.
+
+With the trunk capacitance 32% high, the ``clk`` tree came out about 23 ps faster once extracted, while the lumped
+``reg_clk`` delay stages did not move, so the tree stage set ``reg_clk`` 25 ps early (``REG_CLK_ESTIMATE_LEAD``).
+With the fitted values the lead is 0. The ECO takes stages off on extracted parasitics where ``reg_clk`` still ends
+up late, and none can be added there, so a lead that is too small is the side that can be mended.
 
 Timing repair margins
 ~~~~~~~~~~~~~~~~~~~~~
