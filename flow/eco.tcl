@@ -110,6 +110,11 @@ while { $reg_clk_mean - $clk_mean > $stage_delay / 2 } {
   set stage_delay [expr { max(5.0, $reg_clk_mean - $mean) }]
   set reg_clk_mean $mean
 }
+# the estimator loses track of the destroyed nets, so the parasitics are set up again
+if { $removed > 0 } {
+  estimate_parasitics -placement
+  read_extraction
+}
 utl::info FLW 953 [format "crossing registers: clk %d at %.1f ps, reg_clk %d at %.1f ps after %d stages removed, %.1f ps before" \
   [llength $clk_pins] $clk_mean [llength $reg_clk_pins] $reg_clk_mean $removed $reg_clk_before]
 
