@@ -75,6 +75,10 @@ if { $corner == "slow" } {
   set section ""
   set layer ""
   set cut 0
+  set die [[ord::get_db_block] getDieArea]
+  set die_rect [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value \
+    [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr { double($value) / $dbu } }]]
+  set die_done [dict create]
   foreach line $lines {
     if { [regexp {^  OBS\s*$} $line] } {
       set section obs
@@ -88,6 +92,13 @@ if { $corner == "slow" } {
       }
     } elseif { $section == "obs" && $layer in {M8 M9} } {
       continue
+    } elseif { $section == "obs" && [regexp {^\s*RECT } $line] } {
+      # the bloat stops at the last shape, 1.6 um below the north edge, so the lower layers take the whole die
+      if { [dict exists $die_done $layer] } {
+        continue
+      }
+      dict set die_done $layer 1
+      set line $die_rect
     }
     lappend output $line
   }
