@@ -74,3 +74,36 @@ sources.VSS = [
   ["M9", 128.052, 20.000], ["M9", 128.052, 26.000], ["M9", 128.052, 54.000], ["M9", 128.052, 60.000],
   ["M9", 128.052, 66.000], ["M9", 128.052, 94.000], ["M9", 128.052, 100.000], ["M9", 128.052, 106.000],
 ]
+
+# hand-off views, written by make views from the signed database
+[[rebuilt]]
+committed = "views/malchin_kct.lef"
+built = "build/views/malchin_kct.lef"
+
+[[rebuilt]]
+committed = "views/malchin_kct_ss.lib"
+built = "build/views/malchin_kct_ss.lib"
+
+[[rebuilt]]
+committed = "views/malchin_kct_ff.lib"
+built = "build/views/malchin_kct_ff.lib"
+
+[[rebuilt]]
+committed = "views/malchin_kct_func_ss.sdc"
+built = "build/views/malchin_kct_func_ss.sdc"
+
+[[rebuilt]]
+committed = "views/malchin_kct_func_ff.sdc"
+built = "build/views/malchin_kct_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/malchin_kct_shift_ss.sdc"
+built = "build/views/malchin_kct_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "views/malchin_kct_shift_ff.sdc"
+built = "build/views/malchin_kct_shift_ff.sdc"
+
+[[rebuilt]]
+committed = "views/malchin_kct.scan"
+built = "build/views/malchin_kct.scan"
