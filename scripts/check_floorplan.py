@@ -227,7 +227,8 @@ def driven_by_port(net, port, seen=None):
         if any(bterm.getName() == port for bterm in net.getBTerms()):
             return True
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        # hold repair puts delay buffers (HB) on the enable as well as plain ones
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
             return False
         net = drivers[0].getInst().findITerm("A").getNet()
     return False

@@ -8,39 +8,45 @@ tap's state, covariance and Doppler class.
 
 ![Routed layout](runs/route.png)
 
-The routed design of the second pass (the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
-supply straps across the whole die).
+The signed layout of the clean run: the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
+supply straps across the die.
 
 ## Targets and results
 
-The design is not signed off. The whole sign-off run on the routed second pass (flow of commit 77ea94b) ends
-SIGNOFF OPEN: 26 checks pass and three are open, a small setup and hold miss, the clock pin slew of three
-registers, and the drop on VSS at the north-east macro. Each miss stands in `signoff/pending` with its figure, and
-`runs/signoff.rst` records the runs and their causes.
+Release 1.0 is commit 9d6a707. `make signoff` was run on it from a clean checkout with an empty `build` on 8
+threads (the clean run, `runs/closure.rst`), and `signoff run signoff/malchin_kct.toml --release --record` on its
+signed database gave the verdict recorded in `runs/closure.rst`. Every figure below is from that clean run unless
+its source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.01725 ns, no negative slack | routed: setup -16.7 ps (6 of 15,021 endpoints, TNS -42.1 ps) | whole sign-off, second pass, flow of 77ea94b |
-| Hold in both modes at SS, TT and FF | no negative slack | -10.4 ps SS, -10.0 ps TT, -11.2 ps FF | whole sign-off, second pass |
-| Register clock | 2.0345 ns | met (the worst paths are on `clk`) | whole sign-off, second pass |
-| Clock pin slew at TT | at most 60 ps | 144.9 ps on 3 of 7,155 pins | whole sign-off, second pass |
-| Static IR drop, workload activity, sources at the bumps | 3% per rail | VDD passed, VSS 3.50% | whole sign-off, second pass |
-| DRC, LVS, antennas | clean | DRC and LVS passed (no antenna rules in the kit) | whole sign-off, second pass |
-| Power, workload | none set | 46.2 mW | whole sign-off, second pass |
-| Sustained rate | 1.0 cycle a tap | 2,048 cycles for 2,048 taps | bench `workload`, commit 79252c4 |
-| Observation-to-estimate latency | at most 24 cycles | 18 cycles | bench `workload`, commit 79252c4 |
-| Size | about 50,000 instances | 43,905 cells at synthesis, 50,780 routed (fill and taps left out) | `make synth` and the routed database, second pass |
-| Outline | rectangle, aspect at most 1.3, 56% starting utilization | die 168.666 x 135.733 um, core 164.592 x 131.490 um (1.25), 56.45% at the floorplan | `scripts/check_utilization.py`, second pass |
-| Vt mix | SLVT at most 35% of cells | 9.5% | `scripts/check_vt.py`, second pass |
-| Mutants | 26 of 30, 14 of 20 in control | passed | whole sign-off, second pass |
-| Coverage | 90% of lines and branches | passed | whole sign-off, second pass |
+| Core clock at SS 0.63 V 100 C | 1.01725 ns, no negative slack | setup +7.2 ps at SS, +191.6 ps TT, +265.9 ps FF | whole sign-off, clean run |
+| Hold, both modes | no negative slack | +16.1 ps SS, +8.7 ps TT, +3.8 ps FF | whole sign-off, clean run |
+| Register clock | 2.0345 ns | met (the worst paths are on `clk`) | whole sign-off, clean run |
+| Clock pin slew at TT | at most 60 ps | 45.2 ps | whole sign-off, clean run |
+| Registers on port paths | within 30 ps of the mean arrival | 22.8 ps | whole sign-off, clean run |
+| Static IR drop, workload activity, sources at the bumps | 3% per rail | VDD 1.64%, VSS 2.90% (bank 7 macro at 153.0, 112.4 um) | whole sign-off, clean run |
+| DRC, LVS, antennas | clean | DRC and LVS passed (no antenna rules in the kit) | whole sign-off, clean run |
+| Power, workload | none set | 46.2 mW, of which the SRAMs 34.0 mW (estimate) | whole sign-off, clean run |
+| Sustained rate | 1.0 cycle a tap | 2,048 cycles for 2,048 taps | bench `workload`, clean run |
+| Observation-to-estimate latency | at most 24 cycles | 18 cycles | bench `workload`, clean run |
+| Size | about 50,000 instances | 43,905 cells at synthesis, 49,538 placed standard cells and 8 SRAMs (fill and taps left out) | whole sign-off, clean run |
+| Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um | whole sign-off and `scripts/check_utilization.py`, clean run |
+| Vt mix | SLVT at most 35% of cells | measured on the signed database by `scripts/check_vt.py` (`runs/closure.rst`) | clean run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | whole sign-off, clean run |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | whole sign-off, clean run |
+
+The four classes that the second pass left open (setup, hold on two port paths, the clock slew of three bank 4
+registers, the drop on `VSS`) are closed at their causes, as `runs/closure.rst` records. What stays open is listed
+there too: the hold buffers of the scan chains (a re-order by clock leaf was estimated, not run), the ECO's route,
+which takes up every net instead of only the changed ones because the incremental route stopped on DRT-1231, and
+the `VSS` drop of 2.90%, within 0.1 point of its limit.
 
 ## RTL freeze
 
-The RTL is frozen from this round on. The outline is fixed: a die of 168.666 x 135.733 um with a core of
-164.592 x 131.490 um (aspect ratio 1.25), set by a starting utilization of 56% and read as 56.45% on the
-floorplan of the second pass. A later RTL change needs a reason from a report, a review or a failing test, and is
-listed with that reason in the run record.
+The RTL is frozen. The outline is fixed: a die of 168.666 x 135.733 um with a core of 164.592 x 131.490 um (aspect
+ratio 1.25), set by a starting utilization of 56%. A later RTL change needs a reason from a report, a review or a
+failing test, and is listed with that reason in the run record.
 
 ## Layout of the repository
 
@@ -56,6 +62,7 @@ listed with that reason in the run record.
 | `flow/` | the OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | the project's own checks (floorplan, flow gates, Vt share, utilization, bump sites) |
 | `signoff/` | the sign-off configuration, with the locked limits of the specification |
+| `views/` | the hand-off views of the signed database, written by `make views` |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
@@ -81,14 +88,17 @@ The whole flow and sign-off, from a clean checkout to the GDS:
 
     make signoff
 
-It runs every stage (`synth floorplan place cts grt route final`), writes the hand-off views (`make views`: a
-Liberty view for each corner, each from a session of its own, the LEF, netlist, SPEF, SDC and GDS in
-`build/views`), runs `signoff run signoff/malchin_kct.toml` whole, and then the project's own checks on the
-routed database: elaboration over the legal `TAPS`, the 28-tap workload, the four-state check, the scan shift
-simulation on the routed netlist, the Vt share, the outline and the floorplan check. It takes about two hours on
-8 threads, most of it in detailed routing.
+It runs every stage (`synth floorplan place cts grt route`), the ECO stage on the routed database (`make eco`:
+extraction in a session of its own, the `reg_clk` balance, sizing and hold repair on extracted parasitics, and a
+detailed route of every net within its kept guides), fill and the final report in the flow variant `eco`, whose
+final database is the signed one. It then writes the hand-off views (`make views`: LEF, Liberty at SS and FF, an
+SDC for each mode and corner, the chain definitions, netlist, SPEF and GDS in `build/views`, each timed view from
+a session of one corner) and reads them back (`scripts/check_views.sh`), runs `signoff run
+signoff/malchin_kct.toml` whole, and then the project's own checks: elaboration over the legal `TAPS`, the 28-tap
+workload, the four-state check, the scan shift simulation on the signed netlist, the views' negative cases
+(`tests/views/run.sh`), the Vt share, the outline and the floorplan check on the signed database. It takes about
+three hours on 8 threads, most of it in the two detailed routes.
 
-`make eco` runs the ECO stage (extraction in a session of its own, the `reg_clk` balance and timing repair on
-extracted parasitics, and an incremental detailed route) in the flow variant `eco`. On this design its detailed
-route still stops with `DRT-1231`, so `make signoff` does not use it. `make images` and `make images-final` save
-the placed and routed pictures. Test vectors are regenerated with `python3 model/gen_cases.py`.
+`make images` and `make images-final` save the placed and signed pictures (they need `xvfb-run`). Test vectors
+are regenerated with `python3 model/gen_cases.py`. `tests/formal/mutant30/run.sh` runs the proof of mutant 30
+(`runs/function.rst`).
