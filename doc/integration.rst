@@ -6,9 +6,8 @@ Malchin-KCT integration notes
 rate. Eight ``fakeram_256x64`` SRAMs hold the tap states and stand in one row along the north edge. The ports,
 the registers and the behaviour at them are given in the interface manual.
 
-The figures below are those of the second pass, the routed run of the flow of commit 77ea94b, and the report
-that each comes from is named with it. The block is not signed off yet. Its open items stand with their figures in
-``signoff/pending`` and are explained in the sign-off run record (``runs/signoff.rst``).
+The figures below are those of the clean run of release 1.0 (``runs/closure.rst``), and the report that each
+comes from is named with it.
 
 Views
 -----
@@ -153,25 +152,29 @@ registers, which is why the least ``clk`` insertion is that of the macros.
      - SS
      - FF
      - Source
-   * - ``clk`` insertion, least to most
-     - 181 to 350
-     - 121 to 233
-     - clock report on the routed and extracted second pass (``runs/signoff.rst``)
-   * - ``reg_clk`` insertion
-     - 261 to 326
-     - 153 to 191
+   * - ``clk`` register insertion, least to most
+     - 284.8 to 342.8
+     - 169.7 to 206.0
+     - clock report on the signed database, extracted (``scripts/clock_report.tcl``)
+   * - ``reg_clk`` register insertion
+     - 301.8 to 324.3
+     - 176.4 to 189.8
+     - as above
+   * - macro lead over the access registers
+     - 69 to 152
+     - 26 to 75
      - as above
    * - crossing registers, ``clk`` mean minus ``reg_clk`` mean
-     - +3.5
-     - +8.2
+     - +1.8
+     - +6.3
      - as above
    * - mean ``clk`` arrival at the port registers
-     - 291.8
-     - 177.2
-     - whole sign-off run of the second pass, clocks check
+     - 289.3
+     - 174.2
+     - whole sign-off run of the clean run, clocks check
    * - mean ``reg_clk`` arrival at the port registers
-     - 289.7
-     - 169.6
+     - 291.0
+     - 170.1
      - as above
 
 Port timing
@@ -233,6 +236,78 @@ uncertainty is 30 ps and the hold uncertainty 8 ps. Cell and wire delays are der
 
 Sign-off holds ``scan_en`` at 0 in the functional mode, where its path to ``scan_out`` through the output gate
 would carry 510 ps of input and 510 ps of output delay in one period. That path is timed in the shift mode.
+
+Liberty arcs against the block's timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.sh`` times the signed netlist with its SPEF under the mode's own constraints and compares a
+few arcs with the Liberty views. The figures are those of the clean run (``build/views/arc_check.txt``), in ps.
+"Block" is the netlist without derates, as the model holds it, and "derated" adds the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and arc
+     - SS Liberty
+     - SS block
+     - SS derated
+     - FF Liberty
+     - FF block
+     - FF derated
+   * - ``est_ready``, setup to ``clk``
+     - 119.25
+     - 119.25
+     - 150.57
+     - 38.19
+     - 38.19
+     - 55.71
+   * - ``est_ready``, hold to ``clk``
+     - 140.48
+     - 140.48
+     - 159.99
+     - 100.85
+     - 100.85
+     - 112.57
+   * - ``axi_wdata[0]``, setup to ``reg_clk``
+     - -142.81
+     - -142.81
+     - -122.09
+     - -100.80
+     - -100.80
+     - -89.45
+   * - ``scan_in[2]``, hold to ``clk``
+     - 212.57
+     - 212.57
+     - 232.29
+     - 128.90
+     - 128.90
+     - 140.15
+   * - ``est_valid``, ``clk`` to output, max
+     - 481.13
+     - 482.95
+     - 507.09
+     - 271.35
+     - 272.73
+     - 286.36
+   * - ``est_valid``, ``clk`` to output, min
+     - 472.46
+     - 455.91
+     - 433.12
+     - 270.28
+     - 262.65
+     - 249.52
+   * - ``axi_rdata[0]``, ``reg_clk`` to output, max
+     - 515.06
+     - 515.72
+     - 541.51
+     - 277.77
+     - 278.38
+     - 292.30
+
+The input arcs equal the block's own timing. The model keeps one clock-to-output arc for each edge, from the
+longest path, so its minimum clock to output is optimistic by up to 20.6 ps at SS and 9.5 ps at FF
+(``rpt_innov[0]``), and a chip that checks hold at these outputs must allow for that. The model's arcs are nominal,
+so the chip's own derates must be applied to the block.
 
 Resets
 ------
@@ -316,21 +391,22 @@ delays, so glitch power is left out.
      - Source
    * - total power, workload at TT
      - 46.2 mW
-     - whole sign-off run of the second pass (``runs/signoff.rst``)
+     - whole sign-off run of the clean run
    * - of which the eight SRAMs
      - 34.0 mW
-     - whole sign-off run of the second pass, power check
+     - whole sign-off run of the clean run, power check
    * - workload length and energy
      - 30,778.7 ns, 1,421 nJ
      - as above
    * - static drop, ``VDD``
-     - 2.08% (14.6 mV at the bank 2 SRAM)
-     - whole sign-off run of the second pass, ir check
+     - 1.64% (11.5 mV)
+     - whole sign-off run of the clean run, ir check
    * - static drop, ``VSS``
-     - 3.50% (24.5 mV at the bank 7 SRAM), over the limit
+     - 2.90% (20.3 mV at the bank 7 SRAM)
      - as above
 
-The remaining ``VSS`` drop is at the north-east SRAM, above the last ``VSS`` bump row at y = 100 um.
+The worst ``VSS`` drop is at the north-east SRAM, east of the last ``VSS`` bump column, and lies 0.1 point under
+the limit. The block's own grid carries each bump row's current sideways on three M8 straps.
 
 Scan
 ----
@@ -366,9 +442,10 @@ latch (``DLLx1_ASAP7_75t_L``) is clocked from the leaf net of the flop before it
      - 1
      - none
 
-These are the chain definitions of the second pass (7,150 flops). In the shift mode sign-off finds the same hold
-misses as in the functional mode (``runs/signoff.rst``) and a setup slack of +4.7 ns at SS. No run record gives the
-result of the shift simulation on the routed netlist of the second pass.
+These are the chain definitions of the signed database (7,150 flops). In the shift mode sign-off finds a setup
+slack of +4.67 ns at SS and the same hold slack as in the functional mode. The shift simulation of
+``tests/scan/run.sh`` on the signed netlist shifts 64 or 65 bits through every chain and passed its 53 checks in
+the clean run.
 
 Estimates from the SRAM model
 -----------------------------

@@ -610,7 +610,8 @@ binding in either direction, so the lead lies between the two hold checks. The h
 FF, where the registers are fastest while the macro's hold stays at 50 ps, and where the lead shrinks with the
 tree. The hold at the read-capture registers is worst at SS, where the lead is longest and the macro's clock to
 output is the same at both corners. The routed second pass measured leads of 47 to 94 ps at SS and 13 to 47 ps at FF
-(``runs/signoff.rst``). The spread comes from the branch points, which lie a tree level apart, so a branch is
+(``runs/signoff.rst``), and the signed database of the clean run 69 to 152 ps at SS and 26 to 75 ps at FF
+(``runs/closure.rst``), where every hold check passed. The spread comes from the branch points, which lie a tree level apart, so a branch is
 either too early or too late. The SS hold at the capture registers allows the lead to grow by up to about 45 ps. At FF
 the shortest leads were not enough alone, and 101 of the 552 timed macro input pins of the second pass's final
 netlist are fed through a hold buffer.

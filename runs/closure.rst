@@ -63,7 +63,11 @@ correlation on the clean run, on the same 200 worst endpoints of the extraction:
      - +5.01 and -11.20
      - +5.01 and -14.05
 
-The worst setup endpoints now come out better once extracted, and the spread is smaller. The global-route
+The worst setup endpoints now come out better once extracted, and the spread is smaller. The ``reg_clk`` lead
+was set to 0 with the fitted RC. The clean run still came out with ``reg_clk`` 23.4 ps late at the crossing
+registers once extracted, against 10.7 ps late on the tree's estimates, and the ECO took one delay stage off
+(2.8 ps early after it). So the fitted trunk RC left about 13 ps of the gap, which the ECO mends, and the lead
+stays at 0 because only a late ``reg_clk`` can be mended there. The global-route
 estimate still uses the platform's layer values and is now pessimistic on the worst paths by 14 ps on average. The
 worst FF hold is a port path, which the next section treats.
 

@@ -22,3 +22,13 @@ cts,second pass 77ea94b,5.1,0.0,0.9,,,,"4,922 hold buffers"
 grt,second pass 77ea94b,4.7,0.0,,0,,,"341,988 um"
 route,second pass 77ea94b,,,,,0,,"0 violations, about 50 min"
 signoff,second pass 77ea94b,-16.7,-42.1,-11.2,,,7253,"25 passed; ir VSS 3.50%, slack, clocks"
+cts,third pass 4e4ba69 fitted RC,6.9,0.0,0.7,,,,"5,891 hold buffers; macro leads -42 to +22 ps (fixed branch delay guess)"
+grt,third pass 4e4ba69 fitted RC,-0.6,-0.6,,0,,,"246 hold buffers"
+route,third pass 4e4ba69 fitted RC,,,,,0,,"12,119 violations to 0"
+eco,third pass 4e4ba69,-0.4,-0.6,-16.2,,,,"extracted before repair; route stopped, DRT-1231 in the third iteration"
+cts,tree-step test 19658d0,6.7,0.0,0.1,,,,"3,514 hold buffers; macro leads 72 to 87 ps, 23 and 33 on banks 6 and 7"
+cts,clean run 19658d0,6.7,0.0,0.1,,,,"3,514 hold buffers, as the test"
+grt,clean run 19658d0,-0.9,-0.9,,0,,12814,"337,070 um, 301 hold buffers"
+route,clean run 19658d0,,,,,0,,"11,966 violations to 0 in 7 iterations, 50 min"
+eco,clean run c413baa,6.4,0.0,-27.2,,,,"extracted before repair; one reg_clk stage off, 110 hold buffers, every net rerouted, 12,077 to 0 in 6 iterations, 45 min"
+signoff,clean run 58ec0ee,7.2,0.0,3.8,,0,7160,"all checks pass but stale pending rows and record; VSS 2.90%, VDD 1.64%, slew 45.2 ps, 46.2 mW"

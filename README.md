@@ -13,10 +13,12 @@ supply straps across the die.
 
 ## Targets and results
 
-Release 1.0 is commit 9d6a707. `make signoff` was run on it from a clean checkout with an empty `build` on 8
-threads (the clean run, `runs/closure.rst`), and `signoff run signoff/malchin_kct.toml --release --record` on its
-signed database gave the verdict recorded in `runs/closure.rst`. Every figure below is from that clean run unless
-its source says otherwise.
+Release 1.0 is the commit tagged `v1.0`. Its signed database comes from `make signoff` started on a clean
+checkout with an empty `build` on 8 threads (the clean run). The run stopped four times after detailed routing and
+was resumed each time after a fix of the stopped stage, as `runs/closure.rst` lists, so it was not one
+uninterrupted `make signoff`. On that database, `signoff run signoff/malchin_kct.toml --record` wrote
+`runs/signoff.csv`, and `signoff run signoff/malchin_kct.toml --release` at `v1.0` gave the verdict that
+`runs/closure.rst` records. Every figure below is from the clean run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,7 +34,7 @@ its source says otherwise.
 | Observation-to-estimate latency | at most 24 cycles | 18 cycles | bench `workload`, clean run |
 | Size | about 50,000 instances | 43,905 cells at synthesis, 49,538 placed standard cells and 8 SRAMs (fill and taps left out) | whole sign-off, clean run |
 | Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um | whole sign-off and `scripts/check_utilization.py`, clean run |
-| Vt mix | SLVT at most 35% of cells | measured on the signed database by `scripts/check_vt.py` (`runs/closure.rst`) | clean run |
+| Vt mix | SLVT at most 35% of cells | 5.1% on the signed database | `scripts/check_vt.py`, clean run |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | whole sign-off, clean run |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | whole sign-off, clean run |
 
