@@ -236,3 +236,27 @@ them.
 
 Clock pin slew at TT was 45.2 ps (at most 60), port register skew 22.8 ps (at most 30), power 46.2 mW, 49,538
 placed standard cells, and the die 22,893.5 um2.
+
+Verdicts
+--------
+
+After the clean run, its views were committed with ``[[rebuilt]]`` entries and the pending list was removed
+(9d6a707), and the project's own checks that had failed on the signed database were corrected (e41cf52): the
+scan enable check did not accept the hold repair's delay buffers on the enable, and the starting-utilization check
+had been pointed at the signed database instead of the placed one. Both then passed on the clean run's databases,
+as did every other own check of ``make signoff`` (taps, four-state, scan shift 53 of 53, views 22 of 22 and their
+negative cases, SLVT share 5.1%).
+
+On the clean run's signed database, ``signoff run signoff/malchin_kct.toml --record`` gave SIGNOFF PASS with 29
+checks passed and wrote ``runs/signoff.csv`` (committed in f99fb75, tagged ``v1.0``). ``signoff run
+signoff/malchin_kct.toml --release`` at ``v1.0`` then gave::
+
+    PASS  slack        36 of 36 items passed, 158 s
+    PASS  clocks       16 of 16 items passed, 288 s
+    PASS  ir           2 of 2 items passed, 402 s
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS malchin_kct: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Not done: one uninterrupted ``make signoff`` from a clean checkout at a single commit. The database of
+``v1.0`` is the clean run's, whose ECO, views and sign-off ran after the four fixes above.
