@@ -80,6 +80,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # and the hook repairs instead. SDC_FILE is no longer set when the hook runs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# The tree hook re-orders each scan chain by clock leaf before the repair, latest leaf first, because the hold
+# repair buffers most hops between leaves. first keeps the leaves in the order the stitch met them, and 0 leaves
+# the chains as stitched.
+export SCAN_REORDER ?= latest
 # ps the macros are clocked ahead of their access registers, for their hold at every corner
 export MACRO_CLOCK_LEAD = 80
 # ps the reg_clk crossing registers are set ahead of the clk mean on placement estimates. It was 25 while the
@@ -102,5 +106,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # M8 and M9 get resistances in the final report session, for the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
-$(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE)
+$(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_reorder.tcl $(LAYER_PARASITICS_FILE)
 $(flow_logs)/6_report.log: $(PRE_FINAL_REPORT_TCL)

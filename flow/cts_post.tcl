@@ -219,6 +219,11 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# scan chains by clock leaf
+if { [env_var_exists_and_non_empty SCAN_REORDER] && $::env(SCAN_REORDER) != "0" } {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 estimate_parasitics -placement
 
 # timing repair

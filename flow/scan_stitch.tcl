@@ -222,4 +222,7 @@ puts $stream "  \]"
 puts $stream "\}"
 close $stream
 
+# the tree hook re-orders the chains and rewrites the file, and the placed database keeps this copy
+file copy -force $chains_file $::env(RESULTS_DIR)/scan_chains_placed.json
+
 utl::info FLW 935 "$total scan flops stitched into $chain_count chains, definitions in $chains_file"

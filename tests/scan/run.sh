@@ -42,8 +42,13 @@ fi
 flow_results=$(dirname "$start")
 # FINAL_ODB names a later database of the same flow, such as the routed one
 stitched=${FINAL_ODB:-$flow_results/3_place.odb}
-if [ -z "${START_ODB:-}" ] && [ -f "$flow_results/scan_chains.json" ] && [ -f "$stitched" ]; then
-  cp "$flow_results/scan_chains.json" "$build/scan_chains.json"
+# the tree step rewrites scan_chains.json in its new order, so the placed database goes with the stitch's copy
+chains=$flow_results/scan_chains.json
+if [ -z "${FINAL_ODB:-}" ] && [ -f "$flow_results/scan_chains_placed.json" ]; then
+  chains=$flow_results/scan_chains_placed.json
+fi
+if [ -z "${START_ODB:-}" ] && [ -f "$chains" ] && [ -f "$stitched" ]; then
+  cp "$chains" "$build/scan_chains.json"
   printf 'read_db %s\nwrite_db %s\nwrite_verilog %s\n' "$stitched" "$build/stitched.odb" \
     "$build/stitched.v" > "$build/export.tcl"
   if ! openroad -no_splash -threads 2 -exit "$build/export.tcl" > "$build/stitch.log" 2>&1; then
