@@ -258,5 +258,31 @@ signoff/malchin_kct.toml --release`` at ``v1.0`` then gave::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS malchin_kct: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Not done: one uninterrupted ``make signoff`` from a clean checkout at a single commit. The database of
-``v1.0`` is the clean run's, whose ECO, views and sign-off ran after the four fixes above.
+Uninterrupted run
+-----------------
+
+A fresh clone of ``v1.0``'s successor 5effdb0 (the release record only) in a folder beside the repository, with
+``build`` linked to an empty folder, ran ``make signoff`` on 8 threads from 03:49 to 06:30 UTC on 2026-12-23 (2 h 42
+min) without a stop, and ``make`` exited with 0. From 05:42 a second flow ran beside it on 8 threads, with the scan
+chains re-ordered by clock leaf. Its stages repeated the clean run's: the same chain file after placement, 3,514 hold buffers and
+the same macro leads at the tree, 301 at global route, 11,966 violations after the first iteration of detailed
+route, 12,077 after the first iteration of the ECO's route, and 0 at the end of each. Its views equalled the
+committed ones, and every figure of the record lay where the clean run had put it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 139 s
+    PASS  ir           2 of 2 items passed, 787 s
+    PASS  mutants      2 of 2 items passed, 798 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS malchin_kct: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks after it passed: elaboration at 24 to 40 taps, the 28-tap workload, the four-state check,
+the scan shift (53 of 53), the views' negative cases, SLVT share 5.1%, the outline (56.58% at placement) and the
+floorplan check.
+
+One figure moved. The mutant check caught 28 of 30 mutants in the "all" draw, against 29 of 30 in the record run.
+There, the equivalence proofs of mutants 15 and 23 ended "Networks are equivalent" in 0.4 s, so two more mutants
+were drawn, and mutant 30 survived among them. Here both proof logs are empty, so 15 and 23 count as survivors and
+no further mutant was drawn. The cause was not found; both runs used the same RTL and the same command. The
+control draw was 19 of 20 in both.

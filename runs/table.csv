@@ -32,3 +32,4 @@ grt,clean run 19658d0,-0.9,-0.9,,0,,12814,"337,070 um, 301 hold buffers"
 route,clean run 19658d0,,,,,0,,"11,966 violations to 0 in 7 iterations, 50 min"
 eco,clean run c413baa,6.4,0.0,-27.2,,,,"extracted before repair; one reg_clk stage off, 110 hold buffers, every net rerouted, 12,077 to 0 in 6 iterations, 45 min"
 signoff,clean run 58ec0ee,7.2,0.0,3.8,,0,7160,"all checks pass but stale pending rows and record; VSS 2.90%, VDD 1.64%, slew 45.2 ps, 46.2 mW"
+signoff,uninterrupted run 5effdb0,7.2,0.0,3.8,,0,7160,"make signoff from a fresh clone in 2 h 42 min, SIGNOFF PASS 30 passed, views rebuilt equal, mutants 28 of 30"

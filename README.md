@@ -15,10 +15,12 @@ supply straps across the die.
 
 Release 1.0 is the commit tagged `v1.0`. Its signed database comes from `make signoff` started on a clean
 checkout with an empty `build` on 8 threads (the clean run). The run stopped four times after detailed routing and
-was resumed each time after a fix of the stopped stage, as `runs/closure.rst` lists, so it was not one
-uninterrupted `make signoff`. On that database, `signoff run signoff/malchin_kct.toml --record` wrote
-`runs/signoff.csv`, and `signoff run signoff/malchin_kct.toml --release` at `v1.0` gave the verdict that
-`runs/closure.rst` records. Every figure below is from the clean run.
+was resumed each time after a fix of the stopped stage, as `runs/closure.rst` lists. On that database,
+`signoff run signoff/malchin_kct.toml --record` wrote `runs/signoff.csv`, and `signoff run
+signoff/malchin_kct.toml --release` at `v1.0` gave SIGNOFF PASS. A second `make signoff` from a fresh clone of
+5effdb0 (the release record only on top of `v1.0`) then ran without a stop in 2 h 42 min, rebuilt the same views and
+ended with SIGNOFF PASS and every own check passed (the uninterrupted run, `runs/closure.rst`). Every figure below
+is from the clean run, and the uninterrupted run gave the same, except the mutants (28 of 30).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
