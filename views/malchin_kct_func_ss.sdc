@@ -50,32 +50,32 @@ set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* ax
 set_load 10 $register_outputs
 # Every delay below counts from the clock at the block's own clock port. It is the budget moved by the mean arrival of
 # the clock at the flops, midway between early and late, which is added for an input and taken off for an output. At
-# SS the mean arrival is 289.3 ps for clk over 6308 flops and 290.8 ps for reg_clk over 842 flops.
+# SS the mean arrival is 294.9 ps for clk over 6308 flops and 293.0 ps for reg_clk over 842 flops.
 
 # on clk
-set_input_delay -clock clk -min 289.3 $observation_inputs
-set_input_delay -clock clk -max 699.3 $observation_inputs
-set_output_delay -clock clk -min -289.3 $observation_outputs
-set_output_delay -clock clk -max 120.7 $observation_outputs
+set_input_delay -clock clk -min 294.9 $observation_inputs
+set_input_delay -clock clk -max 704.9 $observation_inputs
+set_output_delay -clock clk -min -294.9 $observation_outputs
+set_output_delay -clock clk -max 115.1 $observation_outputs
 
-set_input_delay -clock clk -min 289.3 $strobe_inputs
-set_input_delay -clock clk -max 799.3 $strobe_inputs
+set_input_delay -clock clk -min 294.9 $strobe_inputs
+set_input_delay -clock clk -max 804.9 $strobe_inputs
 
-set_input_delay -clock clk -min 289.3 $estimate_inputs
-set_input_delay -clock clk -max 749.3 $estimate_inputs
-set_output_delay -clock clk -min -289.3 $estimate_outputs
-set_output_delay -clock clk -max 170.7 $estimate_outputs
+set_input_delay -clock clk -min 294.9 $estimate_inputs
+set_input_delay -clock clk -max 754.9 $estimate_inputs
+set_output_delay -clock clk -min -294.9 $estimate_outputs
+set_output_delay -clock clk -max 165.1 $estimate_outputs
 
-set_output_delay -clock clk -min -289.3 $report_outputs
-set_output_delay -clock clk -max 270.7 $report_outputs
+set_output_delay -clock clk -min -294.9 $report_outputs
+set_output_delay -clock clk -max 265.1 $report_outputs
 
-set_input_delay -clock clk -min 289.3 $scan_inputs
-set_input_delay -clock clk -max 799.3 $scan_inputs
-set_output_delay -clock clk -min -289.3 $scan_outputs
-set_output_delay -clock clk -max 220.7 $scan_outputs
+set_input_delay -clock clk -min 294.9 $scan_inputs
+set_input_delay -clock clk -max 804.9 $scan_inputs
+set_output_delay -clock clk -min -294.9 $scan_outputs
+set_output_delay -clock clk -max 215.1 $scan_outputs
 
 # on reg_clk
-set_input_delay -clock reg_clk -min 290.8 $register_inputs
-set_input_delay -clock reg_clk -max 1290.8 $register_inputs
-set_output_delay -clock reg_clk -min -290.8 $register_outputs
-set_output_delay -clock reg_clk -max 709.2 $register_outputs
+set_input_delay -clock reg_clk -min 293.0 $register_inputs
+set_input_delay -clock reg_clk -max 1293.0 $register_inputs
+set_output_delay -clock reg_clk -min -293.0 $register_outputs
+set_output_delay -clock reg_clk -max 707.0 $register_outputs
