@@ -6,8 +6,8 @@ Malchin-KCT integration notes
 rate. Eight ``fakeram_256x64`` SRAMs hold the tap states and stand in one row along the north edge. The ports,
 the registers and the behaviour at them are given in the interface manual.
 
-The figures below are those of the clean run of release 1.0 (``runs/closure.rst``), and the report that each
-comes from is named with it.
+The figures below are those of the re-order run of release 1.1 (``runs/scan_reorder.rst``), and the report that
+each comes from is named with it.
 
 Views
 -----
@@ -153,28 +153,28 @@ registers, which is why the least ``clk`` insertion is that of the macros.
      - FF
      - Source
    * - ``clk`` register insertion, least to most
-     - 284.8 to 342.8
-     - 169.7 to 206.0
+     - 289.7 to 351.8
+     - 173.9 to 213.6
      - clock report on the signed database, extracted (``scripts/clock_report.tcl``)
    * - ``reg_clk`` register insertion
-     - 301.8 to 324.3
-     - 176.4 to 189.8
+     - 304.1 to 325.4
+     - 177.6 to 190.2
      - as above
    * - macro lead over the access registers
-     - 69 to 152
-     - 26 to 75
+     - 81 to 163
+     - 47 to 81
      - as above
    * - crossing registers, ``clk`` mean minus ``reg_clk`` mean
-     - +1.8
-     - +6.3
+     - +5.7
+     - +9.6
      - as above
    * - mean ``clk`` arrival at the port registers
-     - 289.3
-     - 174.2
-     - whole sign-off run of the clean run, clocks check
+     - 294.9
+     - 178.3
+     - whole sign-off run of the re-order run, clocks check
    * - mean ``reg_clk`` arrival at the port registers
-     - 291.0
-     - 170.1
+     - 293.1
+     - 171.3
      - as above
 
 Port timing
@@ -241,7 +241,7 @@ Liberty arcs against the block's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_views.sh`` times the signed netlist with its SPEF under the mode's own constraints and compares a
-few arcs with the Liberty views. The figures are those of the clean run (``build/views/arc_check.txt``), in ps.
+few arcs with the Liberty views. The figures are those of the re-order run (``build/views/arc_check.txt``), in ps.
 "Block" is the netlist without derates, as the model holds it, and "derated" adds the 5% derates.
 
 .. list-table::
@@ -255,57 +255,57 @@ few arcs with the Liberty views. The figures are those of the clean run (``build
      - FF block
      - FF derated
    * - ``est_ready``, setup to ``clk``
-     - 119.25
-     - 119.25
-     - 150.57
-     - 38.19
-     - 38.19
-     - 55.71
+     - 124.08
+     - 124.08
+     - 156.00
+     - 40.60
+     - 40.60
+     - 58.46
    * - ``est_ready``, hold to ``clk``
-     - 140.48
-     - 140.48
-     - 159.99
-     - 100.85
-     - 100.85
-     - 112.57
+     - 135.54
+     - 135.54
+     - 155.70
+     - 97.94
+     - 97.94
+     - 110.04
    * - ``axi_wdata[0]``, setup to ``reg_clk``
-     - -142.81
-     - -142.81
-     - -122.09
-     - -100.80
-     - -100.80
-     - -89.45
+     - -145.22
+     - -145.22
+     - -124.38
+     - -102.35
+     - -102.35
+     - -90.93
    * - ``scan_in[2]``, hold to ``clk``
-     - 212.57
-     - 212.57
-     - 232.29
-     - 128.90
-     - 128.90
-     - 140.15
+     - 238.29
+     - 238.29
+     - 256.98
+     - 135.77
+     - 135.77
+     - 146.69
    * - ``est_valid``, ``clk`` to output, max
-     - 481.13
-     - 482.95
-     - 507.09
-     - 271.35
-     - 272.73
-     - 286.36
+     - 493.74
+     - 495.56
+     - 520.34
+     - 279.18
+     - 280.59
+     - 294.62
    * - ``est_valid``, ``clk`` to output, min
-     - 472.46
-     - 455.91
-     - 433.12
-     - 270.28
-     - 262.65
-     - 249.52
+     - 484.86
+     - 469.08
+     - 445.62
+     - 277.66
+     - 270.47
+     - 256.95
    * - ``axi_rdata[0]``, ``reg_clk`` to output, max
-     - 515.06
-     - 515.72
-     - 541.51
-     - 277.77
-     - 278.38
-     - 292.30
+     - 517.47
+     - 518.13
+     - 544.04
+     - 279.33
+     - 279.94
+     - 293.93
 
 The input arcs equal the block's own timing. The model keeps one clock-to-output arc for each edge, from the
-longest path, so its minimum clock to output is optimistic by up to 20.6 ps at SS and 9.5 ps at FF
+longest path, so its minimum clock to output is optimistic by up to 19.7 ps at SS and 9.4 ps at FF
 (``rpt_innov[0]``), and a chip that checks hold at these outputs must allow for that. The model's arcs are nominal,
 so the chip's own derates must be applied to the block.
 
@@ -391,16 +391,16 @@ delays, so glitch power is left out.
      - Source
    * - total power, workload at TT
      - 46.2 mW
-     - whole sign-off run of the clean run
+     - whole sign-off run of the re-order run
    * - of which the eight SRAMs
      - 34.0 mW
-     - whole sign-off run of the clean run, power check
+     - whole sign-off run of the re-order run, power check
    * - workload length and energy
      - 30,778.7 ns, 1,421 nJ
      - as above
    * - static drop, ``VDD``
      - 1.64% (11.5 mV)
-     - whole sign-off run of the clean run, ir check
+     - whole sign-off run of the re-order run, ir check
    * - static drop, ``VSS``
      - 2.90% (20.3 mV at the bank 7 SRAM)
      - as above
@@ -412,15 +412,18 @@ Scan
 ----
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` in the shift mode, with ``scan_en`` high. ``scan_en``
-also holds the clock gates open. The chains are stitched by location after global placement, so the netlist before
-placement has no chains, and the RTL ties ``scan_out`` to 0. The stitching step replaces each tie with an AND of
+also holds the clock gates open. The chains are stitched by location after global placement and re-ordered by
+clock leaf once the clock tree is built, so the netlist before placement has no chains, and the RTL ties
+``scan_out`` to 0. The stitching step replaces each tie with an AND of
 the chain's last flop and ``scan_en``, followed by a buffer, so ``scan_out`` is low whenever ``scan_en`` is low. It
 also places a buffer behind each ``scan_in`` pin.
 
 The chains are built from ``SDFH`` flops, whose only output is inverted, so a bit is inverted once for each flop
 it passes and ``scan_out`` carries the chain length modulo 2. A chain takes the flops of one clock first and then
 those of the other, so it passes between the ``clk`` and ``reg_clk`` trees at most once. At that point a lockup
-latch (``DLLx1_ASAP7_75t_L``) is clocked from the leaf net of the flop before it.
+latch (``DLLx1_ASAP7_75t_L``) is clocked from the leaf net of the flop before it. Within each clock, a chain visits
+each clock leaf once, from the latest leaf to the earliest, so that few shift hops need hold buffers. The order
+therefore follows the clock tree and not the placement, and the chain definitions in ``views/`` give it.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +446,9 @@ latch (``DLLx1_ASAP7_75t_L``) is clocked from the leaf net of the flop before it
      - none
 
 These are the chain definitions of the signed database (7,150 flops). In the shift mode sign-off finds a setup
-slack of +4.67 ns at SS and the same hold slack as in the functional mode. The shift simulation of
+slack of +4.63 ns at SS and the same hold slack as in the functional mode. The shift simulation of
 ``tests/scan/run.sh`` on the signed netlist shifts 64 or 65 bits through every chain and passed its 53 checks in
-the clean run.
+the re-order run.
 
 Estimates from the SRAM model
 -----------------------------

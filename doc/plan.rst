@@ -563,7 +563,10 @@ two clocks.
 
 Clock gates are instantiated through ``clock_gate`` wherever a register group has an enable, with ``scan_en`` on the
 test enable. Scan is full. Flip-flops are swapped for ``SDFH`` scan flops and stitched by location into eight chains
-of equal length, with a lockup latch wherever a chain passes from one clock tree to the other.
+of equal length, with a lockup latch wherever a chain passes from one clock tree to the other. Once the tree is
+built, each chain is re-ordered so that it visits every clock leaf once, latest leaf first, because a shift hop
+between two leaves loses the derate below their branch point and needs hold buffers where a hop within a leaf
+needs none.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~
@@ -610,8 +613,9 @@ binding in either direction, so the lead lies between the two hold checks. The h
 FF, where the registers are fastest while the macro's hold stays at 50 ps, and where the lead shrinks with the
 tree. The hold at the read-capture registers is worst at SS, where the lead is longest and the macro's clock to
 output is the same at both corners. The routed second pass measured leads of 47 to 94 ps at SS and 13 to 47 ps at FF
-(``runs/signoff.rst``), and the signed database of the clean run 69 to 152 ps at SS and 26 to 75 ps at FF
-(``runs/closure.rst``), where every hold check passed. The spread comes from the branch points, which lie a tree level apart, so a branch is
+(``runs/signoff.rst``), the signed database of the clean run 69 to 152 ps at SS and 26 to 75 ps at FF
+(``runs/closure.rst``), and that of the re-order run 81 to 163 ps at SS and 47 to 81 ps at FF
+(``runs/scan_reorder.rst``), where every hold check passed. The spread comes from the branch points, which lie a tree level apart, so a branch is
 either too early or too late. The SS hold at the capture registers allows the lead to grow by up to about 45 ps. At FF
 the shortest leads were not enough alone, and 101 of the 552 timed macro input pins of the second pass's final
 netlist are fed through a hold buffer.

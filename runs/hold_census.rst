@@ -283,3 +283,9 @@ edge, so their figures include the half period (the 16 routed scan buffers from 
 smaller ``REG_CLK_ESTIMATE_LEAD`` and the setup cost of the re-ordered chains in the shift mode were not measured.
 The tree step's buffers were not traced to the repair's own decisions, and the estimates leave out placement,
 legalization and the repair's sizing.
+
+Outcome
+-------
+
+The latest-first re-order was built into the tree hook and run through the whole flow. Its figures are in the
+scan chain re-order record.

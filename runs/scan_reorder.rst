@@ -39,7 +39,7 @@ in the format of the stitch, with the new order and parities.
 Runs
 ----
 
-Only the tree step and global route were run, with the ORFS targets ``do-cts`` and ``do-grt`` at 6 threads on
+The two leaf orders were first compared on the tree step and global route alone, with the ORFS targets ``do-cts`` and ``do-grt`` at 6 threads on
 the flow of commit 5effdb0 with this change. Each flow variant started from a copy of the clean run's placed
 database and chain file: ``base`` (``SCAN_REORDER=0``), ``reorder_first`` and ``reorder_latest``. The ``base``
 run wrote the same ``4_1_cts.odb`` and ``5_1_grt.odb`` as the clean run at 8 threads (hashes 10e2d572 and
@@ -182,13 +182,84 @@ both re-ordered runs, each of the five lockup latches is on the leaf net of the 
 run the tree builder had put ``scan_lockup_3_0`` on another leaf than its launching flop, 21.6 um away. The hold
 census read the rewritten chain files with its own line check.
 
+Whole flow
+----------
+
+A fresh clone of commit 8bf0ed6 (the re-order with ``SCAN_REORDER`` set to ``latest``) ran ``make signoff`` on 8
+threads with an empty ``build``, from 05:42 to 08:37 UTC on 2026-12-23 without a stop, beside the uninterrupted run
+of 5effdb0 until 06:30.
+Its stages up to global route gave the same figures as the scratch run above, and the macro leads and the
+``reg_clk`` balance at the tree step equal the clean run's.
+
+.. list-table:: Whole flow, chains as stitched (uninterrupted run, 5effdb0) and re-ordered (8bf0ed6)
+   :header-rows: 1
+
+   * - Figure
+     - As stitched
+     - Re-ordered
+   * - hold buffers at the tree step, global route and ECO
+     - 3,514, 301, 110 (3,925)
+     - 1,625, 215, 71 (1,911)
+   * - setup WNS at global route, estimates
+     - -1.5 ps
+     - -0.3 ps
+   * - detailed route, violations after the first iteration
+     - 11,966, 0 after the seventh
+     - 13,096, 0 after the eighth (60 min, another flow beside it)
+   * - ECO, before repair (both corners, extracted)
+     - setup +6.4 ps, hold -27.2 ps
+     - setup +9.6 ps, hold -24.0 ps
+   * - ECO route, violations after the first iteration
+     - 12,077, 0 after the sixth
+     - 12,855, 0 after the seventh
+   * - placed standard cells, signed database
+     - 49,538
+     - 47,624
+   * - standard cell area
+     - 7,159.7 um2
+     - 7,021.6 um2
+   * - routed wire
+     - 258,888 um
+     - 276,645 um (+6.9%)
+   * - setup WNS, SS, TT, FF
+     - +7.2, +191.6, +265.9 ps
+     - +4.2, +185.8, +263.2 ps
+   * - hold WNS, SS, TT, FF (both modes)
+     - +16.1, +8.7, +3.8 ps
+     - +6.9, +9.5, +2.9 ps
+   * - clock pin slew at TT
+     - 45.2 ps
+     - 47.6 ps
+   * - port register skew
+     - 22.8 ps
+     - 25.5 ps
+   * - power, workload at TT
+     - 46.2 mW
+     - 46.2 mW
+   * - worst drop, VSS
+     - 2.90%
+     - 2.90%
+
+The hold buffers of the signed database fell from 3,925 to 1,911 and the placed standard cells by 1,914, for
+6.9% more routed wire. Power did not move (46.17 against 46.18 mW). The macro leads came out longer once
+extracted (81 to 163 ps at SS, 47 to 81 ps at FF, against 69 to 152 and 26 to 75 ps). At SS the access registers
+arrive 5 to 7 ps later than in the uninterrupted run, while the clock pins of banks 5 and 7 arrive 17 and 22 ps
+earlier, which was not traced further. The SS hold of the read-capture registers still passes with them.
+
+Every slack still passes, with less margin: SS setup +4.2 ps and FF hold +2.9 ps. Whole sign-off as run ended
+SIGNOFF FAIL on two checks only, both of which compare with files committed from the run before it. ``rebuilt``
+found 7 of the 8 views changed, which the re-order must do (the chain definitions, and the Liberty and SDC
+figures that follow the mean clock arrival), and ``record`` found the routed wire 6.9% over the recorded figure,
+with 2% allowed, so ``make`` exited with 1. Every other check passed, mutants 29 of 30 and 19 of 20 among them, as
+did every own check of ``make signoff`` (scan shift 53 of 53, views 22 of 22 and their negative cases, SLVT share
+5.4%, outline and floorplan). The views were then committed from this run (5298981) and the record written with
+``--record``, which gave SIGNOFF PASS with 29 checks passed (rebuilt 8 of 8).
+
 Not run
 -------
 
-Detailed route, the ECO, fill, the final step, the views, ``tests/views/run.sh`` (which needs a final database)
-and sign-off were not run on the re-ordered chains. Timing in the shift mode was not run. The census reads the
-fast corner only. The scan wire was measured from cell centres and net HPWL and not from the routed guides of
-the scan nets. The re-order itself was not timed within the tree step, and it took 13 s on the placed database in
-a test session. The placement and the stitch were not run again, because neither was changed.
-``SCAN_REORDER`` is not tracked by the stock make rules, so a change of value needs ``do-cts`` or a clean tree
-step.
+The census reads the fast corner only. The scan wire was measured from cell centres and net HPWL and not from the
+routed guides of the scan nets. The re-order itself was not timed within the tree step, and it took 13 s on the
+placed database in a test session. The placement and the stitch were not run again in the comparison of the two
+orders, because neither was changed. ``SCAN_REORDER`` is not tracked by the stock make rules, so a change of value
+needs ``do-cts`` or a clean tree step.

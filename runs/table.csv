@@ -33,3 +33,8 @@ route,clean run 19658d0,,,,,0,,"11,966 violations to 0 in 7 iterations, 50 min"
 eco,clean run c413baa,6.4,0.0,-27.2,,,,"extracted before repair; one reg_clk stage off, 110 hold buffers, every net rerouted, 12,077 to 0 in 6 iterations, 45 min"
 signoff,clean run 58ec0ee,7.2,0.0,3.8,,0,7160,"all checks pass but stale pending rows and record; VSS 2.90%, VDD 1.64%, slew 45.2 ps, 46.2 mW"
 signoff,uninterrupted run 5effdb0,7.2,0.0,3.8,,0,7160,"make signoff from a fresh clone in 2 h 42 min, SIGNOFF PASS 30 passed, views rebuilt equal, mutants 28 of 30"
+cts,re-order run 8bf0ed6,5.3,,0.5,,,,"chains re-ordered by leaf (4,657 to 1,031 leaf changes), 1,625 hold buffers"
+grt,re-order run 8bf0ed6,-0.3,,5.0,0,,12672,"353,951 um, 215 hold buffers"
+route,re-order run 8bf0ed6,,,,,0,,"13,096 violations to 0 in 8 iterations, 60 min beside another flow"
+eco,re-order run 8bf0ed6,9.6,0.0,-24.0,,,,"extracted before repair; one reg_clk stage off, 71 hold buffers, every net rerouted, 12,855 to 0 in 7 iterations"
+signoff,re-order run 8bf0ed6,4.2,0.0,2.9,,0,7022,"SIGNOFF FAIL as run on rebuilt and record only (views and wire of release 1.0); 47,624 cells, 1,911 hold buffers, slew 47.6 ps, 46.2 mW"

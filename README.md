@@ -8,43 +8,49 @@ tap's state, covariance and Doppler class.
 
 ![Routed layout](runs/route.png)
 
-The signed layout of the clean run: the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
+The signed layout of the re-order run: the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
 supply straps across the die.
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. Its signed database comes from `make signoff` started on a clean
-checkout with an empty `build` on 8 threads (the clean run). The run stopped four times after detailed routing and
-was resumed each time after a fix of the stopped stage, as `runs/closure.rst` lists. On that database,
-`signoff run signoff/malchin_kct.toml --record` wrote `runs/signoff.csv`, and `signoff run
-signoff/malchin_kct.toml --release` at `v1.0` gave SIGNOFF PASS. A second `make signoff` from a fresh clone of
-5effdb0 (the release record only on top of `v1.0`) then ran without a stop in 2 h 42 min, rebuilt the same views and
-ended with SIGNOFF PASS and every own check passed (the uninterrupted run, `runs/closure.rst`). Every figure below
-is from the clean run, and the uninterrupted run gave the same, except the mutants (28 of 30).
+Release 1.1 is the commit tagged `v1.1`. It adds one change to release 1.0: the scan chains are re-ordered by
+clock leaf once the clock tree is built (`SCAN_REORDER`), which halves the hold buffers. Its signed database comes
+from `make signoff` on a fresh clone of commit 8bf0ed6 with an empty `build` on 8 threads (the re-order run), which
+ran without a stop. That run's own verdict was SIGNOFF FAIL on two checks that compare with files committed from
+release 1.0: `rebuilt` (7 of the 8 views change with the chain order and the clock arrivals) and `record` (the
+routed wire grew 6.9%). Every other check and every own check passed. Its views were then committed, `signoff run
+signoff/malchin_kct.toml --record` on its database wrote `runs/signoff.csv` with SIGNOFF PASS, and `signoff run
+signoff/malchin_kct.toml --release` at `v1.1` gave the verdict that `runs/scan_reorder.rst` records.
+
+Release 1.0 (tag `v1.0`) keeps the chains as stitched. Its clean run and a later `make signoff` from a fresh clone
+of 5effdb0, which ran without a stop in 2 h 42 min and ended with SIGNOFF PASS and every own check passed, are in
+`runs/closure.rst`. Every figure below is from the re-order run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.01725 ns, no negative slack | setup +7.2 ps at SS, +191.6 ps TT, +265.9 ps FF | whole sign-off, clean run |
-| Hold, both modes | no negative slack | +16.1 ps SS, +8.7 ps TT, +3.8 ps FF | whole sign-off, clean run |
-| Register clock | 2.0345 ns | met (the worst paths are on `clk`) | whole sign-off, clean run |
-| Clock pin slew at TT | at most 60 ps | 45.2 ps | whole sign-off, clean run |
-| Registers on port paths | within 30 ps of the mean arrival | 22.8 ps | whole sign-off, clean run |
-| Static IR drop, workload activity, sources at the bumps | 3% per rail | VDD 1.64%, VSS 2.90% (bank 7 macro at 153.0, 112.4 um) | whole sign-off, clean run |
-| DRC, LVS, antennas | clean | DRC and LVS passed (no antenna rules in the kit) | whole sign-off, clean run |
-| Power, workload | none set | 46.2 mW, of which the SRAMs 34.0 mW (estimate) | whole sign-off, clean run |
-| Sustained rate | 1.0 cycle a tap | 2,048 cycles for 2,048 taps | bench `workload`, clean run |
-| Observation-to-estimate latency | at most 24 cycles | 18 cycles | bench `workload`, clean run |
-| Size | about 50,000 instances | 43,905 cells at synthesis, 49,538 placed standard cells and 8 SRAMs (fill and taps left out) | whole sign-off, clean run |
-| Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um | whole sign-off and `scripts/check_utilization.py`, clean run |
-| Vt mix | SLVT at most 35% of cells | 5.1% on the signed database | `scripts/check_vt.py`, clean run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | whole sign-off, clean run |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | whole sign-off, clean run |
+| Core clock at SS 0.63 V 100 C | 1.01725 ns, no negative slack | setup +4.2 ps at SS, +185.8 ps TT, +263.2 ps FF | whole sign-off, re-order run |
+| Hold, both modes | no negative slack | +6.9 ps SS, +9.5 ps TT, +2.9 ps FF | whole sign-off, re-order run |
+| Register clock | 2.0345 ns | met (the worst paths are on `clk`) | whole sign-off, re-order run |
+| Clock pin slew at TT | at most 60 ps | 47.6 ps | whole sign-off, re-order run |
+| Registers on port paths | within 30 ps of the mean arrival | 25.5 ps | whole sign-off, re-order run |
+| Static IR drop, workload activity, sources at the bumps | 3% per rail | VDD 1.64%, VSS 2.90% (bank 7 macro at 153.0, 112.4 um) | whole sign-off, re-order run |
+| DRC, LVS, antennas | clean | DRC and LVS passed (no antenna rules in the kit) | whole sign-off, re-order run |
+| Power, workload | none set | 46.2 mW, of which the SRAMs 34.0 mW (estimate) | whole sign-off, re-order run |
+| Sustained rate | 1.0 cycle a tap | 2,048 cycles for 2,048 taps | bench `workload`, re-order run |
+| Observation-to-estimate latency | at most 24 cycles | 18 cycles | bench `workload`, re-order run |
+| Size | about 50,000 instances | 43,905 cells at synthesis, 47,624 placed standard cells and 8 SRAMs (fill and taps left out) | whole sign-off, re-order run |
+| Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um | whole sign-off and `scripts/check_utilization.py`, re-order run |
+| Vt mix | SLVT at most 35% of cells | 5.4% on the signed database | `scripts/check_vt.py`, re-order run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | whole sign-off, re-order run |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | whole sign-off, re-order run |
 
 The four classes that the second pass left open (setup, hold on two port paths, the clock slew of three bank 4
-registers, the drop on `VSS`) are closed at their causes, as `runs/closure.rst` records. What stays open is listed
-there too: the hold buffers of the scan chains (a re-order by clock leaf was estimated, not run), the ECO's route,
-which takes up every net instead of only the changed ones because the incremental route stopped on DRT-1231, and
-the `VSS` drop of 2.90%, within 0.1 point of its limit.
+registers, the drop on `VSS`) are closed at their causes, as `runs/closure.rst` records. The hold buffers fell from
+3,925 to 1,911 with the chain re-order (`runs/scan_reorder.rst`), for 6.9% more routed wire and less slack margin
+(SS setup +4.2 ps, FF hold +2.9 ps). What stays open: the ECO's route takes up every net instead of only the
+changed ones, because the incremental route stopped on DRT-1231, the `VSS` drop of 2.90% lies within 0.1 point of
+its limit, and the release 1.1 database has not yet been rebuilt by a second `make signoff` against its own
+committed views and record.
 
 ## RTL freeze
 
