@@ -255,6 +255,20 @@ did every own check of ``make signoff`` (scan shift 53 of 53, views 22 of 22 and
 5.4%, outline and floorplan). The views were then committed from this run (5298981) and the record written with
 ``--record``, which gave SIGNOFF PASS with 29 checks passed (rebuilt 8 of 8).
 
+Release
+-------
+
+The record's commit (383f74b) was tagged ``v1.1``. ``signoff run signoff/malchin_kct.toml --release`` at ``v1.1`` on
+the re-order run's database gave::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 144 s
+    PASS  clocks       16 of 16 items passed, 310 s
+    PASS  ir           2 of 2 items passed, 380 s
+    PASS  mutants      2 of 2 items passed, 627 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS malchin_kct: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not run
 -------
 
@@ -262,4 +276,6 @@ The census reads the fast corner only. The scan wire was measured from cell cent
 routed guides of the scan nets. The re-order itself was not timed within the tree step, and it took 13 s on the
 placed database in a test session. The placement and the stitch were not run again in the comparison of the two
 orders, because neither was changed. ``SCAN_REORDER`` is not tracked by the stock make rules, so a change of value
-needs ``do-cts`` or a clean tree step.
+needs ``do-cts`` or a clean tree step. The chain file writer of ``flow/scan_reorder.tcl`` repeats the one in ``flow/scan_stitch.tcl``
+(23 lines), and was not moved into a shared procedure before the run. No second ``make signoff`` has yet rebuilt the
+release 1.1 database against its own committed views and record.

@@ -20,7 +20,7 @@ ran without a stop. That run's own verdict was SIGNOFF FAIL on two checks that c
 release 1.0: `rebuilt` (7 of the 8 views change with the chain order and the clock arrivals) and `record` (the
 routed wire grew 6.9%). Every other check and every own check passed. Its views were then committed, `signoff run
 signoff/malchin_kct.toml --record` on its database wrote `runs/signoff.csv` with SIGNOFF PASS, and `signoff run
-signoff/malchin_kct.toml --release` at `v1.1` gave the verdict that `runs/scan_reorder.rst` records.
+signoff/malchin_kct.toml --release` at `v1.1` gave SIGNOFF PASS with 30 checks passed (`runs/scan_reorder.rst`).
 
 Release 1.0 (tag `v1.0`) keeps the chains as stitched. Its clean run and a later `make signoff` from a fresh clone
 of 5effdb0, which ran without a stop in 2 h 42 min and ended with SIGNOFF PASS and every own check passed, are in
