@@ -106,5 +106,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # M8 and M9 get resistances in the final report session, for the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
-$(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_reorder.tcl $(LAYER_PARASITICS_FILE)
+$(flow_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_chains_json.tcl
+$(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_chains_json.tcl \
+  $(LAYER_PARASITICS_FILE)
 $(flow_logs)/6_report.log: $(PRE_FINAL_REPORT_TCL)

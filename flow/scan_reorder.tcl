@@ -7,9 +7,7 @@ if { $leaf_order ni {first latest} } {
   set leaf_order latest
 }
 
-proc json_string { text } {
-  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
-}
+source [file join [file dirname [info script]] scan_chains_json.tcl]
 
 proc centre { inst } {
   set box [$inst getBBox]
@@ -287,32 +285,4 @@ utl::info FLW 947 [format "scan chains re-ordered by %s leaf: %d to %d leaf chan
   $leaf_order $changes_before $changes_after $later_before $later_after $wire_before $wire_after]
 
 # chain definitions, in the stitch's format
-set stream [open $chains_file w]
-puts $stream "\{"
-puts $stream "  \"design\": [json_string [$block getName]],"
-puts $stream "  \"scan_enable\": \"scan_en\","
-puts $stream "  \"chains\": \["
-foreach definition $ordered {
-  lassign $definition chain scan_in scan_out length parity gate elements
-  puts $stream "    \{"
-  puts $stream "      \"name\": \"chain$chain\","
-  puts $stream "      \"scan_in\": [json_string $scan_in],"
-  puts $stream "      \"scan_out\": [json_string $scan_out],"
-  puts $stream "      \"length\": $length,"
-  puts $stream "      \"scan_out_parity\": $parity,"
-  puts $stream "      \"output_gate\": [json_string $gate],"
-  puts $stream "      \"elements\": \["
-  set lines {}
-  foreach element $elements {
-    lassign $element name kind clock element_parity
-    set fields [list "\"name\": [json_string $name]" "\"kind\": \"$kind\"" "\"clock\": \"$clock\""]
-    lappend fields "\"parity\": $element_parity"
-    lappend lines "        \{[join $fields {, }]\}"
-  }
-  puts $stream [join $lines ",\n"]
-  puts $stream "      \]"
-  puts $stream "    \}[expr { $chain < $chain_count - 1 ? "," : "" }]"
-}
-puts $stream "  \]"
-puts $stream "\}"
-close $stream
+write_chains_json $chains_file [$block getName] $ordered

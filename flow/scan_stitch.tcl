@@ -31,9 +31,7 @@ proc clock_root { net } {
   return ""
 }
 
-proc json_string { text } {
-  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
-}
+source [file join [file dirname [info script]] scan_chains_json.tcl]
 
 # flops with their clock port and centre
 set flops {}
@@ -192,35 +190,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # parity counts the inversions from scan_in to the value an element holds. An SDFH drives only QN,
 # so flop i of a chain holds scan_in inverted i times and scan_out has the chain length mod 2.
 set chains_file $::env(RESULTS_DIR)/scan_chains.json
-set stream [open $chains_file w]
-puts $stream "\{"
-puts $stream "  \"design\": [json_string [$block getName]],"
-puts $stream "  \"scan_enable\": \"scan_en\","
-puts $stream "  \"chains\": \["
-foreach definition $chains {
-  lassign $definition chain scan_in scan_out length parity gate elements
-  puts $stream "    \{"
-  puts $stream "      \"name\": \"chain$chain\","
-  puts $stream "      \"scan_in\": [json_string $scan_in],"
-  puts $stream "      \"scan_out\": [json_string $scan_out],"
-  puts $stream "      \"length\": $length,"
-  puts $stream "      \"scan_out_parity\": $parity,"
-  puts $stream "      \"output_gate\": [json_string $gate],"
-  puts $stream "      \"elements\": \["
-  set lines {}
-  foreach element $elements {
-    lassign $element name kind clock element_parity
-    set fields [list "\"name\": [json_string $name]" "\"kind\": \"$kind\"" "\"clock\": \"$clock\""]
-    lappend fields "\"parity\": $element_parity"
-    lappend lines "        \{[join $fields {, }]\}"
-  }
-  puts $stream [join $lines ",\n"]
-  puts $stream "      \]"
-  puts $stream "    \}[expr { $chain < $chain_count - 1 ? "," : "" }]"
-}
-puts $stream "  \]"
-puts $stream "\}"
-close $stream
+write_chains_json $chains_file [$block getName] $chains
 
 # the tree hook re-orders the chains and rewrites the file, and the placed database keeps this copy
 file copy -force $chains_file $::env(RESULTS_DIR)/scan_chains_placed.json
