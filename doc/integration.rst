@@ -309,6 +309,11 @@ longest path, so its minimum clock to output is optimistic by up to 19.7 ps at S
 (``rpt_innov[0]``), and a chip that checks hold at these outputs must allow for that. The model's arcs are nominal,
 so the chip's own derates must be applied to the block.
 
+Inside the block the smallest hold slack is +2.9 ps at FF (re-order run, from ``u_reg_axi`` to ``u_cfg_active``).
+Flat timing at a top level has been seen to read hold inside a block 4 to 6 ps worse than the block alone
+(``signoff help closing``), so a chip that times this block flat may find hold misses of that size inside it.
+Flat timing of the block inside a chip was not run.
+
 Resets
 ------
 

@@ -269,6 +269,33 @@ the re-order run's database gave::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS malchin_kct: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Rebuild at the final commit
+---------------------------
+
+Commit d473245 moved the chain file writer of the stitch and the re-order into one procedure
+(``flow/scan_chains_json.tcl``); its output was byte-equal on the re-order run's three chain files. A fresh clone
+of d473245 then ran ``make signoff`` on 8 threads with an empty ``build``, from 11:31 to 13:56 UTC on 2026-12-23
+(2 h 24 min) without a stop, with CI (``.ci/run``, 16 of 16 passed in 948 s) beside it for its first 16 minutes.
+``make`` exited with 0. Its whole sign-off, against the views and the record committed from the re-order run::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 147 s
+    PASS  clocks       16 of 16 items passed, 330 s
+    PASS  ir           2 of 2 items passed, 442 s
+    PASS  mutants      2 of 2 items passed, 637 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS malchin_kct: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The eight views equal the committed ones (the Liberty files with 0 entries that differ), and every figure of the
+record is the re-order run's: setup +4.2, +185.8 and +263.2 ps and hold +6.9, +9.5 and +2.9 ps at SS, TT and FF,
+clock pin slew 47.6 ps, port register skew 25.5 ps, drop 1.64% on ``VDD`` and 2.90% on ``VSS``, 46.17 mW,
+47,624 placed standard cells, 276,645 um of wire, mutants 29 of 30 and 19 of 20 with the same two survivors. The
+stages gave the same counts on the way: 1,625 hold buffers at the tree step, 353,707 um and 215 hold buffers at
+global route, 13,096 violations to 0 in eight iterations in the detailed route (33 minutes), 71 hold buffers in
+the ECO, whose route went from 12,855 violations to 0 in seven iterations. Every own check of ``make signoff``
+passed: elaboration at the legal ``TAPS``, the 28-tap workload, the four-state check, scan shift 53 of 53, the
+views' negative cases 7 of 7, SLVT share 5.4% on the signed database, the outline and the floorplan.
+
 Not run
 -------
 
@@ -276,6 +303,5 @@ The census reads the fast corner only. The scan wire was measured from cell cent
 routed guides of the scan nets. The re-order itself was not timed within the tree step, and it took 13 s on the
 placed database in a test session. The placement and the stitch were not run again in the comparison of the two
 orders, because neither was changed. ``SCAN_REORDER`` is not tracked by the stock make rules, so a change of value
-needs ``do-cts`` or a clean tree step. The chain file writer of ``flow/scan_reorder.tcl`` repeats the one in ``flow/scan_stitch.tcl``
-(23 lines), and was not moved into a shared procedure before the run. No second ``make signoff`` has yet rebuilt the
-release 1.1 database against its own committed views and record.
+needs ``do-cts`` or a clean tree step. The rebuild at d473245 compared views and recorded figures; its GDS was not
+compared byte for byte with the re-order run's, whose build was not kept.

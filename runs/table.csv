@@ -38,3 +38,4 @@ grt,re-order run 8bf0ed6,-0.3,,5.0,0,,12672,"353,951 um, 215 hold buffers"
 route,re-order run 8bf0ed6,,,,,0,,"13,096 violations to 0 in 8 iterations, 60 min beside another flow"
 eco,re-order run 8bf0ed6,9.6,0.0,-24.0,,,,"extracted before repair; one reg_clk stage off, 71 hold buffers, every net rerouted, 12,855 to 0 in 7 iterations"
 signoff,re-order run 8bf0ed6,4.2,0.0,2.9,,0,7022,"SIGNOFF FAIL as run on rebuilt and record only (views and wire of release 1.0); 47,624 cells, 1,911 hold buffers, slew 47.6 ps, 46.2 mW"
+signoff,rebuild d473245,4.2,0.0,2.9,,0,7022,"make signoff from a fresh clone in 2 h 24 min, SIGNOFF PASS 30 passed, views rebuilt equal (8 of 8), record 18 of 18, every figure equal to the re-order run"

@@ -21,6 +21,10 @@ release 1.0: `rebuilt` (7 of the 8 views change with the chain order and the clo
 routed wire grew 6.9%). Every other check and every own check passed. Its views were then committed, `signoff run
 signoff/malchin_kct.toml --record` on its database wrote `runs/signoff.csv` with SIGNOFF PASS, and `signoff run
 signoff/malchin_kct.toml --release` at `v1.1` gave SIGNOFF PASS with 30 checks passed (`runs/scan_reorder.rst`).
+The release 1.1 database was then rebuilt by `make signoff` from a fresh clone of commit d473245 (the same flow,
+with the chain file written by one shared procedure) with an empty `build` on 8 threads, in 2 h 24 min without a
+stop (the rebuild run). It ended with SIGNOFF PASS, 30 checks passed, against the committed views (8 of 8 equal)
+and record (18 of 18), and every own check passed; each figure below equals the rebuild run's.
 
 Release 1.0 (tag `v1.0`) keeps the chains as stitched. Its clean run and a later `make signoff` from a fresh clone
 of 5effdb0, which ran without a stop in 2 h 42 min and ended with SIGNOFF PASS and every own check passed, are in
@@ -48,9 +52,10 @@ The four classes that the second pass left open (setup, hold on two port paths, 
 registers, the drop on `VSS`) are closed at their causes, as `runs/closure.rst` records. The hold buffers fell from
 3,925 to 1,911 with the chain re-order (`runs/scan_reorder.rst`), for 6.9% more routed wire and less slack margin
 (SS setup +4.2 ps, FF hold +2.9 ps). What stays open: the ECO's route takes up every net instead of only the
-changed ones, because the incremental route stopped on DRT-1231, the `VSS` drop of 2.90% lies within 0.1 point of
-its limit, and the release 1.1 database has not yet been rebuilt by a second `make signoff` against its own
-committed views and record.
+changed ones, because the incremental route stopped on DRT-1231, and the `VSS` drop of 2.90% lies within 0.1 point
+of its limit. The FF hold margin of 2.9 ps is smaller than the 4 to 6 ps by which flat timing at a top level has
+been seen to read hold inside a block worse than the block alone (`signoff help closing`); flat
+timing of this block inside a chip was not run.
 
 ## RTL freeze
 
