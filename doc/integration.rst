@@ -312,7 +312,11 @@ so the chip's own derates must be applied to the block.
 Inside the block the smallest hold slack is +2.9 ps at FF (re-order run, from ``u_reg_axi`` to ``u_cfg_active``).
 Flat timing at a top level has been seen to read hold inside a block 4 to 6 ps worse than the block alone
 (``signoff help closing``), so a chip that times this block flat may find hold misses of that size inside it.
-Flat timing of the block inside a chip was not run.
+``scripts/hold_margin.tcl`` counts the endpoints under a bound on the signed database. On the rebuild of the
+re-order run at d473245, with its extracted SPEF, 136 endpoints lie under 6 ps at FF (8 under 4 ps): 90 of them are
+the ``u_cfg_active`` registers, which take the configuration from the ``reg_clk`` side, 9 are ``u_obs_in``
+registers on input ports, and the rest lie in the filter units. None lies under 6 ps at SS or TT. Flat timing of
+the block inside a chip was not run.
 
 Resets
 ------

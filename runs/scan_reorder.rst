@@ -296,6 +296,14 @@ the ECO, whose route went from 12,855 violations to 0 in seven iterations. Every
 passed: elaboration at the legal ``TAPS``, the 28-tap workload, the four-state check, scan shift 53 of 53, the
 views' negative cases 7 of 7, SLVT share 5.4% on the signed database, the outline and the floorplan.
 
+The hold margin of the rebuild's signed database was then counted with ``scripts/hold_margin.tcl`` (OpenROAD, 4
+threads, one corner a session, ``6_final.spef``, the functional mode with ``scan_en`` at 0). It gives a worst hold
+slack of +2.91 ps at FF, as sign-off does, and the five worst endpoints of each clock in sign-off's FF report come
+out with the same slacks. 136 endpoints lie under 6 ps at FF (8 under 4 ps, 128 from 4 to 6 ps), 90 of them in
+``u_cfg_active``, 9 on ``u_obs_in`` input registers; none lies under 6 ps at SS or TT. A first reading without
+``::clock_tree_built`` kept the clocks ideal and showed 21 macro write data pins under zero, which sign-off does not;
+the script sets it. Given a SPEF path that does not exist, it stops with its own message and exit status 1.
+
 Not run
 -------
 

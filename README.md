@@ -55,7 +55,8 @@ registers, the drop on `VSS`) are closed at their causes, as `runs/closure.rst` 
 changed ones, because the incremental route stopped on DRT-1231, and the `VSS` drop of 2.90% lies within 0.1 point
 of its limit. The FF hold margin of 2.9 ps is smaller than the 4 to 6 ps by which flat timing at a top level has
 been seen to read hold inside a block worse than the block alone (`signoff help closing`); flat
-timing of this block inside a chip was not run.
+timing of this block inside a chip was not run; 136 endpoints lie under 6 ps of hold slack at FF, none at SS or
+TT (`scripts/hold_margin.tcl`, rebuild run).
 
 ## RTL freeze
 
@@ -75,7 +76,7 @@ failing test, and is listed with that reason in the run record.
 | `tests/` | generated test vectors (`tests/cases`) and the project's own tests |
 | `constraints/` | SDC by mode: `func` and `shift` |
 | `flow/` | the OpenROAD-flow-scripts configuration and the project's hooks |
-| `scripts/` | the project's own checks (floorplan, flow gates, Vt share, utilization, bump sites) |
+| `scripts/` | the project's own checks (floorplan, flow gates, Vt share, utilization, bump sites) and reports (hold census, hold margin) |
 | `signoff/` | the sign-off configuration, with the locked limits of the specification |
 | `views/` | the hand-off views of the signed database, written by `make views` |
 | `runs/` | the run table and a record of each run that decided something |
@@ -113,6 +114,9 @@ signoff/malchin_kct.toml` whole, and then the project's own checks: elaboration 
 workload, the four-state check, the scan shift simulation on the signed netlist, the views' negative cases
 (`tests/views/run.sh`), the Vt share, the outline and the floorplan check on the signed database. It takes about
 three hours on 8 threads, most of it in the two detailed routes.
+
+`scripts/hold_margin.tcl` counts the endpoints whose hold slack lies under a bound at one corner on the signed
+database (its header gives the variables); it is a report and judges nothing.
 
 `make images` and `make images-final` save the placed and signed pictures (they need `xvfb-run`). Test vectors
 are regenerated with `python3 model/gen_cases.py`. `tests/formal/mutant30/run.sh` runs the proof of mutant 30
