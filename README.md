@@ -118,6 +118,15 @@ three hours on 8 threads, most of it in the two detailed routes.
 `scripts/hold_margin.tcl` counts the endpoints whose hold slack lies under a bound at one corner on the signed
 database (its header gives the variables); it is a report and judges nothing.
 
+`scripts/flat_hold.tcl` times the block alone and inside a small generated top (`scripts/flat_top.py`,
+`scripts/flat_top.sdc`) at one corner and reports the hold slack lost by each endpoint, by path class:
+
+    FLAT_HOLD_NETLIST=6_final.v FLAT_HOLD_SPEF=6_final.spef FLAT_HOLD_CORNER=FF \
+      [FLAT_HOLD_OUT=build/flat_hold] sta -no_splash -exit scripts/flat_hold.tcl
+
+It runs three sta sessions of 4 threads in turn and writes `FF.summary.txt` in the output folder
+(`runs/flat_hold.rst`). It is a report and judges nothing.
+
 `make images` and `make images-final` save the placed and signed pictures (they need `xvfb-run`). Test vectors
 are regenerated with `python3 model/gen_cases.py`. `tests/formal/mutant30/run.sh` runs the proof of mutant 30
 (`runs/function.rst`).
