@@ -163,6 +163,17 @@ if { $session ne "" } {
   if { $session eq "alone" } {
     link_design malchin_kct
     read_spef $spef
+
+    # The SDC's port budgets leave out the clock pins of the block masters that OpenROAD's database lists. sta has
+    # no database, so the SRAM is named here as that list. Without it the budgets reference another register, 0.2 ps
+    # off sign-off's at FF.
+    namespace eval ::ord {
+      proc get_db {} { return ::ord::database }
+      proc database { method } { return ::ord::library }
+      proc library { method } { return ::ord::sram }
+      proc sram { method } { return [dict get {isBlock 1 getName fakeram_256x64} $method] }
+    }
+
     set ::SIGNOFF_MODE func
     set ::clock_tree_built 1
     read_sdc $project/constraints/func.sdc
@@ -307,7 +318,7 @@ if { $session ne "" } {
     close $stream
   }
 
-  # sta has no database, so the SDC's port budgets count the SRAM clock pins into the mean, which sign-off skips
+  # mean arrival with and without the SRAM clock pins, and the register that the budgets reference
   if { $session eq "alone" } {
     set stream [open $stem.alone_clocks.tsv w]
     foreach clock {clk reg_clk} {
