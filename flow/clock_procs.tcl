@@ -10,6 +10,33 @@ proc mean_late_arrival { pin_names } {
   return [expr { $total / [llength $pin_names] }]
 }
 
+# arrival of the rising edge at one corner of several, early (min) or late (max)
+proc corner_arrival { pin_name corner side } {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  set arrival ""
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [lindex [$path tag] 1] eq $corner } {
+      set arrival [expr { [$path arrival] * 1e12 }]
+    }
+  }
+  $paths finish
+  if { $arrival eq "" } {
+    utl::error FLW 947 "no $side arrival at $pin_name for the $corner corner"
+  }
+  return $arrival
+}
+
+proc mean_corner_arrival { pin_names corner side } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin_name $pin_names {
+    set total [expr { $total + [corner_arrival $pin_name $corner $side] }]
+  }
+  return [expr { $total / [llength $pin_names] }]
+}
+
 # the database escapes the brackets in instance names, the timer does not
 proc sta_name { name } {
   return [string map {\\[ [ \\] ]} $name]
@@ -83,4 +110,38 @@ proc crossing_registers { registers } {
   lassign [crossing_pins clk reg_clk $registers] clk_launch reg_clk_capture
   lassign [crossing_pins reg_clk clk $registers] reg_clk_launch clk_capture
   return [list [lsort -unique [concat $clk_launch $clk_capture]] [lsort -unique [concat $reg_clk_launch $reg_clk_capture]]]
+}
+
+# a buffer of the clock tree, by hand, so that its name and its place are known
+proc add_buffer { name input_net location { master_name BUFx4_ASAP7_75t_L } } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  move_buffer $buffer $location
+  return $buffer
+}
+
+proc move_buffer { buffer location } {
+  $buffer setLocation {*}[lmap value $location { ord::microns_to_dbu $value }]
+  $buffer setPlacementStatus PLACED
+}
+
+proc db_location { object } {
+  set box [$object getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+# a new stage between a driver's net and all its loads
+proc add_stage { name net location } {
+  set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  set buffer [add_buffer $name $net $location]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  return $buffer
 }

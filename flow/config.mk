@@ -95,6 +95,12 @@ export REG_CLK_ESTIMATE_LEAD = 0
 # A hold margin of 12 ps took the hold buffers from 3,486 to 7,095, half of them on scan inputs, so the
 # margin stays at 5 and the few misses after extraction are left to the ECO.
 export HOLD_SLACK_MARGIN = 5
+# The ECO repairs hold on extracted parasitics to a margin of its own. Its route lowered the repaired endpoints'
+# slack by up to 2.1 ps (5 ps repaired, 2.9 ps signed at FF), and flat timing in a chip reads hold inside the
+# block worse than the block alone (runs/flat_hold.rst), so the signed block must keep 6 ps at every corner.
+export ECO_HOLD_SLACK_MARGIN = 10
+# ps the ECO adds to the hold uncertainty from clk to reg_clk, the largest loss of that class in flat timing
+export ECO_CLK_TO_REG_CLK_HOLD_MARGIN = 30
 export SETUP_SLACK_MARGIN = 5
 # percent; one signal pin was 5% over its slew limit once extracted
 export SLEW_MARGIN = 10

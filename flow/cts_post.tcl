@@ -22,40 +22,6 @@ proc tree_step { net } {
   return {}
 }
 
-# a buffer of the clock tree, by hand, so that its name and its place are known
-proc add_buffer { name input_net location { master_name BUFx4_ASAP7_75t_L } } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create $block $master $name]
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $output_net
-  move_buffer $buffer $location
-  return $buffer
-}
-
-proc move_buffer { buffer location } {
-  $buffer setLocation {*}[lmap value $location { ord::microns_to_dbu $value }]
-  $buffer setPlacementStatus PLACED
-}
-
-proc db_location { object } {
-  set box [$object getBBox]
-  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-}
-
-# a new stage between a driver's net and all its loads
-proc add_stage { name net location } {
-  set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
-  set buffer [add_buffer $name $net $location]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect [[$buffer findITerm Y] getNet]
-  }
-  return $buffer
-}
-
 set registers [register_clock_pins]
 
 # macro clocks

@@ -18,6 +18,11 @@ read_extraction
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# Flow only: a chip that times the block flat reads hold from clk to reg_clk up to 29 ps worse than the block
+# alone, even with both pins' edges coinciding (runs/flat_hold.rst), so the repair adds that class's margin to the
+# constraints' 8 ps.
+set_clock_uncertainty -hold [expr { 8 + $::env(ECO_CLK_TO_REG_CLK_HOLD_MARGIN) }] -from [get_clocks clk] -to [get_clocks reg_clk]
 read_extraction
 utl::info FLW 950 "before the ECO"
 report_worst_slack -max
@@ -65,16 +70,23 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # reg_clk against clk
-# The delay stages behind the reg_clk port were set on placement estimates. Extracted, the clk tree comes out
-# faster while the lumped stages do not, so stages are taken off here on extracted parasitics.
+# The delay stages behind the reg_clk port were set on placement estimates, where the clk tree came out slower
+# than once extracted. A stage is taken off only while reg_clk stays at or after clk at the fast corner, where
+# the crossings' hold is decided, and one is added while reg_clk is early there. The reg_clk to clk crossings
+# (the u_cfg_active registers) far outnumber the clk to reg_clk ones, and their setup has over 30 ps at SS.
 set registers [register_clock_pins]
 lassign [crossing_registers $registers] clk_pins reg_clk_pins
 if { [llength $clk_pins] == 0 || [llength $reg_clk_pins] == 0 } {
   utl::error FLW 951 "no register found between clk and reg_clk"
 }
 set port_net [[$block findBTerm reg_clk] getNet]
-set clk_mean [mean_late_arrival $clk_pins]
-set reg_clk_before [mean_late_arrival $reg_clk_pins]
+
+# mean gap at one corner, positive where reg_clk is late
+proc reg_clk_gap { clk_pins reg_clk_pins corner } {
+  return [expr { [mean_corner_arrival $reg_clk_pins $corner max] - [mean_corner_arrival $clk_pins $corner max] }]
+}
+set slow_before [reg_clk_gap $clk_pins $reg_clk_pins slow]
+set fast_before [reg_clk_gap $clk_pins $reg_clk_pins fast]
 
 # first stage behind the port
 proc first_stage { port_net } {
@@ -87,12 +99,12 @@ proc first_stage { port_net } {
   return "NULL"
 }
 
-set stage_delay 20.0
 set removed 0
-set reg_clk_mean $reg_clk_before
-while { $reg_clk_mean - $clk_mean > $stage_delay / 2 } {
-  set stage [first_stage $port_net]
-  if { $stage == "NULL" } {
+set gap $fast_before
+while { [set stage [first_stage $port_net]] != "NULL" } {
+  set name [sta_name [$stage getName]]
+  set stage_delay [expr { [corner_arrival $name/Y fast max] - [corner_arrival $name/A fast max] }]
+  if { $gap - $stage_delay < 0 } {
     break
   }
   set output_net [[$stage findITerm Y] getNet]
@@ -102,26 +114,34 @@ while { $reg_clk_mean - $clk_mean > $stage_delay / 2 } {
     $iterm disconnect
     $iterm connect $port_net
   }
-  utl::info FLW 952 "removed [$stage getName]"
+  utl::info FLW 952 [format "removed %s (%.1f ps at FF)" $name $stage_delay]
   odb::dbInst_destroy $stage
   odb::dbNet_destroy $output_net
   incr removed
-  set mean [mean_late_arrival $reg_clk_pins]
-  set stage_delay [expr { max(5.0, $reg_clk_mean - $mean) }]
-  set reg_clk_mean $mean
-}
-# the estimator loses track of the destroyed nets, so the parasitics are set up again
-if { $removed > 0 } {
   estimate_parasitics -placement
   read_extraction
+  set gap [reg_clk_gap $clk_pins $reg_clk_pins fast]
 }
-utl::info FLW 953 [format "crossing registers: clk %d at %.1f ps, reg_clk %d at %.1f ps after %d stages removed, %.1f ps before" \
-  [llength $clk_pins] $clk_mean [llength $reg_clk_pins] $reg_clk_mean $removed $reg_clk_before]
+
+# an added stage sits at the port, as the tree step's do, and is legalized with the repair's cells
+set added 0
+set location [list [lindex [db_location [$block findBTerm reg_clk]] 0] [ord::dbu_to_microns [[$block getCoreArea] yMin]]]
+while { $removed == 0 && $added < 3 && $gap < 0 } {
+  add_stage reg_clk_delay_eco_$added $port_net $location
+  incr added
+  estimate_parasitics -placement
+  read_extraction
+  set gap [reg_clk_gap $clk_pins $reg_clk_pins fast]
+}
+utl::info FLW 953 [format "crossing registers, reg_clk mean less clk mean: fast %.1f ps, slow %.1f ps, after %d stages removed and %d added (fast %.1f ps, slow %.1f ps before)" \
+  $gap [reg_clk_gap $clk_pins $reg_clk_pins slow] $removed $added $fast_before $slow_before]
 
 # timing repair on extracted parasitics
 # The router holds only partial routes of a loaded routed database, on which rebuffering fails (RSZ-0074), so
 # setup is repaired by sizing and pin swaps alone.
 repair_timing_helper -setup -sequence sizedown,sizeup,swap
+# hold to the ECO's own margin, which allows for the route that follows and for flat timing in a chip
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
 
 # legalize new and resized cells only

@@ -20,28 +20,27 @@ computes no access points for the pins of those nets. When it rips such a net up
 it mends the violations around a new cell, it stops with DRT-1231 ("pin does not have access point"). The nets
 that it names had not been touched by the ECO.
 
-.. list-table:: Attempts, each on the routed database of the second pass (flow of commit 77ea94b)
+.. list-table:: Attempts of an incremental route, by run and by the ECO script's commit
    :header-rows: 1
 
    * - Attempt
      - Rule for the nets routed again
      - Result
-   * - session 2, first
+   * - second pass (routed by the flow of commit 77ea94b), ECO of commit 11f2e0d, first route
      - changed nets, plus every net of at most 50 pins on the cells of changed nets and their neighbours within
        1 um, after a legalization that moved any cell
      - stopped with DRT-1231 on the ``SI`` pins of two registers
-   * - session 2, second
+   * - second pass, ECO of commit 11f2e0d, second route
      - as above, 23,847 nets for 753 changed ones
      - stopped with DRT-1231 on the ``SE`` pin of ``u_est_fifo.gen_entry[19].value[45]``, on a ``scan_en``
        branch of over 50 pins
-   * - this session, first
+   * - second pass, ECO of commit ff65fe2
      - changed nets only, every unchanged cell locked during legalization (226 new and 18 resized cells, 277
        changed nets), and a restart after each DRT-1231 with the named nets' wires taken up
      - the first route stopped on the same ``SE`` pin in its first iteration. The restart ran two iterations
        (2,023 and 1,601 violations) and stopped on the ``SI`` pins of ``u_tap_store.gen_bank[2].wd[16]`` and
        ``u_est_fifo.gen_entry[15].value[24]``. The third route was stopped by hand, 75 minutes after the stage began.
-
-   * - this session, second
+   * - third pass, ECO of commit 19658d0
      - every signal net, whatever its size, with a pin on a cell within 1 um of a new or resized cell (3,804
        cells, 4,979 nets for 195 changed ones), new cells a site away from their neighbours, and a restart after a
        DRT-1231
@@ -56,7 +55,7 @@ new guides from the incremental global route. This is a full detailed route, not
 placement, the tree and the topology of every unchanged net, and it has not stopped on DRT-1231, which the flow's
 own detailed route has never met either.
 
-The repair of that first attempt on the second pass, before its route stopped:
+The repair of the first attempt (second pass, ECO of commit 11f2e0d), before its route stopped:
 
 .. list-table::
    :header-rows: 1

@@ -121,6 +121,12 @@ Survivors that cannot change an output
 The arguments for 15 and 102 were worked by hand, and the one for 23 also by an exhaustive script over the stage's
 inputs. The mutant check's own proof settled 15 and 23 in both runs, but not 30 and 102.
 
+The mutant figure can differ with the machine's speed, because the check's own equivalence proof of a survivor
+has a budget of about a minute. A later ``make signoff`` from a fresh clone of commit 24b9ba8, on a slower machine
+and without the locked limits beside the checkout, found 28 of 30 and 19 of 20, with survivors 15, 23 and 102.
+There the proof did not settle 15 and 23 within its budget, while on this machine it proved both equivalent in
+every run. The arguments for 15 and 23 above hold in either case.
+
 For 30 the argument was also checked with SymbiYosys on a copy of the RTL with probe ports, made by
 ``tests/formal/mutant30/run.sh`` from ``probes.patch`` in the build folder. Beside the real
 registers, the copy holds a second ``class_rdata`` with the mutant's load condition and a second class field of

@@ -31,24 +31,8 @@ if { $session ni {"" alone flat coincident} } {
 }
 file mkdir $out_dir
 
-# Liberty, as scripts/hold_margin.tcl selects it
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libs {}
-foreach {group issued} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-  foreach vt {RVT LVT SLVT} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issued}.lib*]
-    if { [llength $found] != 1 } {
-      error "flat hold: [llength $found] Liberty files for $group $vt at $corner, not one"
-    }
-    lappend libs [lindex $found 0]
-  }
-}
-lappend libs $lib_dir/fakeram_256x64.lib
-foreach lib $libs {
-  if { ![file readable $lib] } {
-    error "flat hold: $lib cannot be read"
-  }
-}
+source [file join [file dirname [info script]] corner_liberty.tcl]
+set libs [corner_liberty $corner "flat hold"]
 
 set stem $out_dir/${corner}
 set paths_per_class 5

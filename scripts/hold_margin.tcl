@@ -1,9 +1,11 @@
 # Hold margin by endpoint: counts the endpoints of the signed database whose hold slack lies under a bound, by clock
-# and by unit, at one corner, with the functional mode in its sign-off form (scan_en held at 0) and the clock tree
-# propagated (::clock_tree_built, which the SDC's port budgets read; without it the clocks stay ideal).
+# and by unit, at one corner and in one mode in its sign-off form (the functional mode with scan_en held at 0, or
+# the shift mode), with the clock tree propagated (::clock_tree_built, which the SDC's port budgets read; without
+# it the clocks stay ideal). It also splits each of those endpoints into clock skew and data path.
 #
-#   HOLD_MARGIN_ODB=... HOLD_MARGIN_SPEF=... [HOLD_MARGIN_CORNER=FF] [HOLD_MARGIN_BOUND_PS=10] \
-#     [HOLD_MARGIN_OUT=build/hold_margin] openroad -no_splash -exit -threads 4 scripts/hold_margin.tcl
+#   HOLD_MARGIN_ODB=... HOLD_MARGIN_SPEF=... [HOLD_MARGIN_CORNER=FF] [HOLD_MARGIN_MODE=func] \
+#     [HOLD_MARGIN_BOUND_PS=10] [HOLD_MARGIN_OUT=build/hold_margin] openroad -no_splash -exit -threads 4 \
+#     scripts/hold_margin.tcl
 #
 # It is a report, not a check: it passes nothing and fails nothing about the design. It stops with an error on a
 # missing input, on a corner without exactly one Liberty file for each cell group, and on an endpoint line it
@@ -30,33 +32,22 @@ proc optional { name default } {
 set odb [required HOLD_MARGIN_ODB]
 set spef [required HOLD_MARGIN_SPEF]
 set corner [optional HOLD_MARGIN_CORNER FF]
+set mode [optional HOLD_MARGIN_MODE func]
 set bound [optional HOLD_MARGIN_BOUND_PS 10]
 set out_dir [optional HOLD_MARGIN_OUT $project/build/hold_margin]
 if { $corner ni {SS TT FF} } {
   error "hold margin: corner $corner is not SS, TT or FF"
+}
+if { $mode ni {func shift} } {
+  error "hold margin: mode $mode is not func or shift"
 }
 if { ![string is double -strict $bound] || $bound <= 0 } {
   error "hold margin: bound $bound ps is not a positive number"
 }
 file mkdir $out_dir
 
-# the platform's Liberty of each cell group and threshold flavour at the corner, with the issue dates that the
-# platform's lists (BC_, TC_ and WC_NLDM_LIB_FILES) name
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libs {}
-foreach {group issued} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-  foreach vt {RVT LVT SLVT} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issued}.lib*]
-    if { [llength $found] != 1 } {
-      error "hold margin: [llength $found] Liberty files for $group $vt at $corner, not one"
-    }
-    lappend libs [lindex $found 0]
-  }
-}
-if { ![file readable $lib_dir/fakeram_256x64.lib] } {
-  error "hold margin: $lib_dir/fakeram_256x64.lib cannot be read"
-}
-lappend libs $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_liberty.tcl]
+set libs [corner_liberty $corner "hold margin"]
 
 suppress_message STA 1212
 foreach lib $libs {
@@ -64,11 +55,11 @@ foreach lib $libs {
 }
 read_db $odb
 read_spef $spef
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc $project/constraints/$mode.sdc
 
-set report $out_dir/hold_${corner}.rpt
+set report $out_dir/hold_${mode}_${corner}.rpt
 report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound -format end \
   > $report
 
@@ -102,7 +93,7 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-set summary [open $out_dir/hold_${corner}.txt w]
+set summary [open $out_dir/hold_${mode}_${corner}.txt w]
 proc say { stream text } {
   puts $text
   puts $stream $text
@@ -111,7 +102,7 @@ set none_found [regexp -line {^No paths found\.$} [exec cat $report]]
 if { $worst eq "" && !$none_found } {
   error "hold margin: no endpoint and no 'No paths found' in $report"
 }
-say $summary "hold slack under $bound ps at $corner, func mode with scan_en at 0, [file tail $odb] with [file tail $spef]"
+say $summary "hold slack under $bound ps at $corner in the $mode mode, [file tail $odb] with [file tail $spef]"
 say $summary "worst hold slack under the bound: [expr { $worst eq "" ? "none" : "$worst ps" }]"
 set total 0
 foreach key [lsort -dictionary [dict keys $counts]] {
@@ -124,4 +115,64 @@ say $summary "endpoints under $bound ps: $total"
 foreach unit [lsort [dict keys $units]] {
   say $summary "  $unit: [dict get $units $unit]"
 }
+
+# each endpoint under the bound split into the clock skew and the data path, and the worst paths in full
+# skew is the capture clock's arrival less the launch clock's, and data the path from the launch clock pin
+# A pin's arrival query times the design again, which frees the path ends, so they are read first.
+set paths {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $bound -group_path_count 100000 -endpoint_path_count 1] {
+  # the count above reads the report's slack to two decimals, so this does too
+  set slack [format %.2f [sta::time_sta_ui [$path_end slack]]]
+  if { $slack >= $bound } {
+    continue
+  }
+  set start [get_property $path_end startpoint]
+  lappend paths [dict create endpoint [get_full_name [$path_end pin]] slack $slack \
+    launch [get_property [get_property $path_end startpoint_clock] full_name] \
+    capture [get_property [get_property $path_end endpoint_clock] full_name] \
+    edge [sta::time_sta_ui [[$path_end target_clk_edge] time]] \
+    capture_latency [sta::time_sta_ui [$path_end target_clk_delay]] \
+    arrival [sta::time_sta_ui [$path_end data_arrival_time]] \
+    required [sta::time_sta_ui [$path_end data_required_time]] \
+    hold_time [sta::time_sta_ui [$path_end margin]] \
+    start [get_full_name $start] port [get_property $start is_port] \
+    first_arrival [get_property [lindex [get_property $path_end points] 0] arrival]]
+}
+
+set table [open $out_dir/hold_${mode}_${corner}_paths.csv w]
+puts $table "endpoint,launch,capture,slack,launch_latency,capture_latency,skew,data,hold_time,uncertainty_less_crpr"
+set classes {}
+foreach path $paths {
+  dict with path {
+    # a port launches at the reference register's clock arrival, which the input delay counts from
+    if { $port } {
+      set launch "$launch port"
+      set launch_latency [expr { $first_arrival - $edge }]
+    } else {
+      set clock_pin [get_pins -of_objects [get_cells -of_objects [get_pins $start]] -filter "is_register_clock"]
+      set launch_latency [expr { [get_property $clock_pin arrival_min_rise] - $edge }]
+    }
+    set skew [expr { $capture_latency - $launch_latency }]
+    set data [expr { $arrival - $edge - $launch_latency }]
+    set uncertainty [expr { $required - $edge - $capture_latency - $hold_time }]
+    puts $table [format "%s,%s,%s,%.2f,%.2f,%.2f,%.2f,%.2f,%.2f,%.2f" $endpoint $launch $capture \
+      $slack $launch_latency $capture_latency $skew $data $hold_time $uncertainty]
+    dict lappend classes "$launch to $capture" [list $slack $skew $data]
+  }
+}
+close $table
+set found [tcl::mathop::+ 0 {*}[lmap {class rows} $classes { llength $rows }]]
+if { $found != $total } {
+  error "hold margin: $found paths under the bound against $total endpoints in $report"
+}
+say $summary "by launch and capture clock: count, worst slack, mean skew, mean data path (ps)"
+dict for {class rows} $classes {
+  set skews [lmap row $rows { lindex $row 1 }]
+  set datas [lmap row $rows { lindex $row 2 }]
+  say $summary [format "  %s: %d, %.2f, %.2f, %.2f" $class [llength $rows] \
+    [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 0 }]] \
+    [expr { [tcl::mathop::+ {*}$skews] / [llength $rows] }] [expr { [tcl::mathop::+ {*}$datas] / [llength $rows] }]]
+}
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input_pin} -digits 2 > $out_dir/hold_${mode}_${corner}_worst.rpt
 close $summary
