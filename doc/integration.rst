@@ -6,7 +6,7 @@ Malchin-KCT integration notes
 rate. Eight ``fakeram_256x64`` SRAMs hold the tap states and stand in one row along the north edge. The ports,
 the registers and the behaviour at them are given in the interface manual.
 
-The figures below are those of the re-order run of release 1.1 (``runs/scan_reorder.rst``), and the report that
+The figures below are those of the release run of release 1.2 (``runs/hold_margin.rst``), and the report that
 each comes from is named with it.
 
 Views
@@ -141,9 +141,11 @@ on two ``clk`` edges. Both constraint files place the rising edges of both clock
 skew that the chip leaves between the two pins is covered only by the clock uncertainty (30 ps for setup, 8 ps for
 hold). In the shift mode the chip must drive both pins with the same 100 MHz clock.
 
-Inside the block, delay stages behind the ``reg_clk`` pin bring the ``reg_clk`` registers to the mean ``clk``
-latency of the registers that cross between the two clocks. The macros are clocked ahead of their access
-registers, which is why the least ``clk`` insertion is that of the macros.
+Inside the block, delay stages behind the ``reg_clk`` pin set the ``reg_clk`` registers at or after the mean
+``clk`` latency of the registers that cross between the two clocks, at the fast corner. The ``reg_clk`` to ``clk``
+crossings, which take the configuration into ``u_cfg_active``, far outnumber the others, so ``reg_clk`` is kept late
+rather than early. The macros are clocked ahead of their access registers, which is why the least ``clk``
+insertion is that of the macros.
 
 .. list-table::
    :header-rows: 1
@@ -153,28 +155,28 @@ registers, which is why the least ``clk`` insertion is that of the macros.
      - FF
      - Source
    * - ``clk`` register insertion, least to most
-     - 289.7 to 351.8
-     - 173.9 to 213.6
+     - 289.3 to 351.7
+     - 173.1 to 213.4
      - clock report on the signed database, extracted (``scripts/clock_report.tcl``)
    * - ``reg_clk`` register insertion
-     - 304.1 to 325.4
-     - 177.6 to 190.2
+     - 330.1 to 350.7
+     - 192.7 to 205.2
      - as above
    * - macro lead over the access registers
-     - 81 to 163
-     - 47 to 81
+     - 80 to 164
+     - 47 to 82
      - as above
    * - crossing registers, ``clk`` mean minus ``reg_clk`` mean
-     - +5.7
-     - +9.6
+     - -20.2
+     - -5.9
      - as above
    * - mean ``clk`` arrival at the port registers
-     - 294.9
-     - 178.3
-     - whole sign-off run of the re-order run, clocks check
+     - 294.6
+     - 178.0
+     - whole sign-off of the release run, clocks check
    * - mean ``reg_clk`` arrival at the port registers
-     - 293.1
-     - 171.3
+     - 317.3
+     - 185.4
      - as above
 
 Port timing
@@ -241,7 +243,7 @@ Liberty arcs against the block's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_views.sh`` times the signed netlist with its SPEF under the mode's own constraints and compares a
-few arcs with the Liberty views. The figures are those of the re-order run (``build/views/arc_check.txt``), in ps.
+few arcs with the Liberty views. The figures are those of the release run (``build/views/arc_check.txt``), in ps.
 "Block" is the netlist without derates, as the model holds it, and "derated" adds the 5% derates.
 
 .. list-table::
@@ -255,68 +257,107 @@ few arcs with the Liberty views. The figures are those of the re-order run (``bu
      - FF block
      - FF derated
    * - ``est_ready``, setup to ``clk``
-     - 124.08
-     - 124.08
-     - 156.00
-     - 40.60
-     - 40.60
-     - 58.46
+     - 125.60
+     - 125.60
+     - 157.65
+     - 41.74
+     - 41.74
+     - 59.73
    * - ``est_ready``, hold to ``clk``
-     - 135.54
-     - 135.54
-     - 155.70
-     - 97.94
-     - 97.94
-     - 110.04
+     - 134.44
+     - 134.44
+     - 154.64
+     - 97.26
+     - 97.26
+     - 109.42
    * - ``axi_wdata[0]``, setup to ``reg_clk``
-     - -145.22
-     - -145.22
-     - -124.38
-     - -102.35
-     - -102.35
-     - -90.93
+     - -168.90
+     - -168.90
+     - -146.88
+     - -116.17
+     - -116.17
+     - -104.06
    * - ``scan_in[2]``, hold to ``clk``
-     - 238.29
-     - 238.29
-     - 256.98
-     - 135.77
-     - 135.77
-     - 146.69
+     - 117.98
+     - 117.98
+     - 144.26
+     - 92.04
+     - 92.04
+     - 106.80
    * - ``est_valid``, ``clk`` to output, max
-     - 493.74
-     - 495.56
-     - 520.34
-     - 279.18
-     - 280.59
-     - 294.62
+     - 491.58
+     - 493.40
+     - 518.07
+     - 278.44
+     - 279.85
+     - 293.84
    * - ``est_valid``, ``clk`` to output, min
-     - 484.86
-     - 469.08
-     - 445.62
-     - 277.66
-     - 270.47
-     - 256.95
+     - 483.16
+     - 467.15
+     - 443.79
+     - 276.98
+     - 269.73
+     - 256.24
    * - ``axi_rdata[0]``, ``reg_clk`` to output, max
-     - 517.47
-     - 518.13
-     - 544.04
-     - 279.33
-     - 279.94
+     - 541.50
+     - 542.17
+     - 569.27
+     - 293.32
      - 293.93
+     - 308.63
 
 The input arcs equal the block's own timing. The model keeps one clock-to-output arc for each edge, from the
-longest path, so its minimum clock to output is optimistic by up to 19.7 ps at SS and 9.4 ps at FF
+longest path, so its minimum clock to output is optimistic by up to 19.8 ps at SS and 9.4 ps at FF
 (``rpt_innov[0]``), and a chip that checks hold at these outputs must allow for that. The model's arcs are nominal,
 so the chip's own derates must be applied to the block.
 
-Inside the block the smallest hold slack is +2.9 ps at FF (re-order run, from ``u_reg_axi`` to ``u_cfg_active``).
-Flat timing at a top level has been seen to read hold inside a block 4 to 6 ps worse than the block alone
-(``signoff help closing``), so a chip that times this block flat may find hold misses of that size inside it.
-``scripts/hold_margin.tcl`` counts the endpoints under a bound on the signed database. On the rebuild of the
-re-order run at d473245, with its extracted SPEF, 136 endpoints lie under 6 ps at FF (8 under 4 ps): 90 of them are
-the ``u_cfg_active`` registers, which take the configuration from the ``reg_clk`` side, 9 are ``u_obs_in``
-registers on input ports, and the rest lie in the filter units. None lies under 6 ps at SS or TT. Flat timing of
-the block inside a chip was not run.
+Hold margin and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in both modes, and the
+``clk`` to ``reg_clk`` crossings at least 47 ps. The smallest hold slacks are +11.3 ps at SS, +10.8 ps at TT and
++8.5 ps at FF (release run). The margin is there because a chip that times the block flat reads hold inside it
+worse than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
+``reg_clk`` in its own session, while the constraint files keep the 8 ps of the specification.
+
+The block was timed flat in a small top (``scripts/flat_hold.tcl``, ``runs/flat_hold.rst``), in which ``clk`` comes
+from a root port, ``reg_clk`` from a divide-by-two register on that root, and a register sits on every port. With
+the ``clk`` pin delayed so that both pins see one edge, the loss against the block alone is as follows.
+
+.. list-table:: Hold slack lost in flat timing with coincident pin edges, by the clocks of the worst path (ps)
+   :header-rows: 1
+
+   * - Path class
+     - FF
+     - TT
+     - SS
+   * - ``clk`` to ``clk``, ``reg_clk`` to ``reg_clk``
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``reg_clk`` to ``clk``
+     - -0.5 to +0.3
+     - -1.5 to -1.0
+     - -4.6 to -3.9
+   * - ``clk`` to ``reg_clk``
+     - 11.9
+     - 17.9
+     - 29.2
+   * - input ports
+     - a gain of 24 to 41
+     - a gain of 34 to 58
+     - a gain of 49 to 86
+
+Across the two clocks the only common point is the root, so the 5% derate on the top's clock paths that the two
+clocks do not share is lost (5.3 ps at FF, 11.5 ps at SS). The rest comes from the edges at the pins: alone, the
+constraints drive both pins with one ``BUFx4_ASAP7_75t_L``, and the ``clk`` pin's heavier net puts its edge 7.5 ps
+later at FF. In the release run's database no endpoint inside the block falls under 6 ps in that top at any
+corner (worst +8.5 ps at FF).
+
+The chip must bring the two pins' edges together. With ``clk`` taken straight from the root and ``reg_clk`` from the
+divider's output, the divider's clock to output (42 ps at FF, 88 ps at SS) is not common to the two clocks, and
+the ``clk`` to ``reg_clk`` crossings miss hold by up to 11.6 ps at FF in that top. The outputs' hold at the chip's
+own registers is the chip's to close, since the constraints give every output a minimum output delay of 0.
 
 Resets
 ------
@@ -400,16 +441,16 @@ delays, so glitch power is left out.
      - Source
    * - total power, workload at TT
      - 46.2 mW
-     - whole sign-off run of the re-order run
+     - whole sign-off of the release run
    * - of which the eight SRAMs
      - 34.0 mW
-     - whole sign-off run of the re-order run, power check
+     - whole sign-off of the release run, power check
    * - workload length and energy
      - 30,778.7 ns, 1,421 nJ
      - as above
    * - static drop, ``VDD``
      - 1.64% (11.5 mV)
-     - whole sign-off run of the re-order run, ir check
+     - whole sign-off of the release run, ir check
    * - static drop, ``VSS``
      - 2.90% (20.3 mV at the bank 7 SRAM)
      - as above
@@ -455,9 +496,9 @@ therefore follows the clock tree and not the placement, and the chain definition
      - none
 
 These are the chain definitions of the signed database (7,150 flops). In the shift mode sign-off finds a setup
-slack of +4.63 ns at SS and the same hold slack as in the functional mode. The shift simulation of
+slack of +4.73 ns at SS and the same hold slack as in the functional mode. The shift simulation of
 ``tests/scan/run.sh`` on the signed netlist shifts 64 or 65 bits through every chain and passed its 53 checks in
-the re-order run.
+the release run.
 
 Estimates from the SRAM model
 -----------------------------

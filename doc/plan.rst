@@ -656,8 +656,10 @@ closer but made the worst setup paths look about 20 ps better than extracted, fo
 
 With the trunk capacitance 32% high, the ``clk`` tree came out about 23 ps faster once extracted, while the lumped
 ``reg_clk`` delay stages did not move, so the tree stage set ``reg_clk`` 25 ps early (``REG_CLK_ESTIMATE_LEAD``).
-With the fitted values the lead is 0. The ECO takes stages off on extracted parasitics where ``reg_clk`` still ends
-up late, and none can be added there, so a lead that is too small is the side that can be mended.
+With the fitted values the lead is 0. Extracted, ``reg_clk`` still comes out late (20.8 ps at SS and 6.2 ps at FF
+on the release 1.1 route), and a stage is 26 ps at SS and 15 ps at FF. The ECO keeps ``reg_clk`` at or after
+``clk`` at FF, taking a stage off only where that holds and adding one where ``reg_clk`` is early. The ``reg_clk``
+to ``clk`` crossings then keep their hold, and their setup at SS has more than 30 ps.
 
 Timing repair margins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -684,6 +686,24 @@ and fast corners loaded. The margins are added to the limits in that repair.
 A larger hold margin adds buffers on all paths near their limit, most of them on scan inputs, so the margin stays at
 5 ps and the few misses left after extraction go to the ECO on extracted parasitics. The second pass shows what 5 ps
 leaves.
+
+The ECO repairs hold on extracted parasitics to margins of its own, so that the signed block keeps 6 ps for a chip
+that times it flat. Its route lowered the repaired endpoints' slack by up to 2.1 ps in release 1.1, and the
+``clk`` to ``reg_clk`` crossings lose up to 29.2 ps in flat timing (``runs/flat_hold.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``ECO_HOLD_SLACK_MARGIN``
+     - 10 ps
+     - 6 ps at sign-off plus the route's 2.1 ps, rounded up; 478 ECO hold buffers in the release run
+   * - ``ECO_CLK_TO_REG_CLK_HOLD_MARGIN``
+     - 30 ps
+     - the largest flat loss of the ``clk`` to ``reg_clk`` crossings (SS), added to their hold uncertainty in the
+       ECO session only
 
 .. list-table::
    :header-rows: 1

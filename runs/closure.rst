@@ -88,7 +88,7 @@ crossings (39%), which the 25 ps ``reg_clk`` lead set on estimates made up. The 
 because the FF leads of banks 0 and 1 were negative. With the fitted RC the lead is 0, and the macro branches are
 chosen by trial, which together took the count after the tree from 4,922 to 3,514. The chain order was left as it
 is. The re-order by clock leaf after the tree was run later and took the hold buffers of the signed database from
-3,925 to 1,911 (scan chain re-order record).
+3,925 to 1,911 (scan chain re-order record; 1,985 when counted again in release 1.2, ``runs/hold_margin.rst``).
 
 Clock pin slew
 --------------

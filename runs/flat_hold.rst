@@ -6,7 +6,8 @@ pins. A chip that times the block flat derives ``reg_clk`` from ``clk`` in its o
 no longer see the edges that the block's SDC assumes, and the top's clock paths are derated. This record measures
 what that costs each endpoint's hold slack, by path class, and why. It was run with ``scripts/flat_hold.tcl`` as
 committed with this record, under OpenSTA 3.1.0 (``sta``), on the final database of the baseline run of commit
-24b9ba8 (``base24``, the ECO variant's ``6_final.v`` and ``6_final.spef``), at FF, SS and TT. The same scripts were
+24b9ba8 (the baseline run of ``runs/hold_margin.rst``, which reproduces release 1.1; the ECO variant's
+``6_final.v`` and ``6_final.spef``), at FF, SS and TT. The same scripts were
 first run on that run's routed database before the ECO (``5_2_route_drt``), whose figures served only to develop
 them and are not given here.
 
@@ -694,6 +695,54 @@ For the ``reg_clk`` to ``clk`` crossings the offset and the inside part outweigh
 does not lose with this top. A chip whose divider output is buffered to the SDC's edge rate, or whose two clock
 branches part further up the tree, keeps the derate and loses the inside part, and would see about 2.4 ps of loss
 on those paths at FF (5.34 less 2.99).
+
+Release 1.2
+-----------
+
+The same script was run at FF, SS and TT on the database of candidate 2 in ``runs/hold_margin.rst``, the flow of
+release 1.2, whose ECO keeps ``reg_clk`` late at FF and repairs hold to 10 ps with 30 ps more uncertainty from
+``clk`` to ``reg_clk``.
+
+.. list-table:: Release 1.2 flow, coincident edges (ps)
+   :header-rows: 1
+
+   * - Figure
+     - FF
+     - TT
+     - SS
+   * - worst alone
+     - +8.45
+     - +10.75
+     - +11.27
+   * - worst inside the block, coincident
+     - +8.45
+     - +15.93
+     - +21.81
+   * - ``clk`` to ``reg_clk``, worst alone and coincident
+     - +47.34, +35.43
+     - +68.29, +50.40
+     - +108.63, +79.51
+   * - ``clk`` to ``reg_clk`` loss
+     - 11.91
+     - 17.89
+     - 29.12
+   * - ``reg_clk`` to ``clk`` loss
+     - -0.47 to 0.26
+     - -1.52 to -1.01
+     - -4.63 to -3.86
+   * - endpoints inside the block under 6 ps, alone and coincident
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - worst inside the block, ``clk`` straight from the root
+     - -11.55 (4 under 6 ps)
+     - -16.24 (4)
+     - -21.54 (2)
+
+The losses by class are those of the baseline to within 0.1 ps, so they belong to the top and the clock pins and not
+to the layout. The worst endpoints with ``clk`` straight from the root are the ``u_reg_axi`` registers that take
+``clear_req``, ``init_req`` and ``class_read`` from the ``clk`` side. Coincident edges are a requirement of the
+integration notes, so those misses are the top's. The output ports are endpoints of the top and are left to it.
 
 Failure tests
 -------------

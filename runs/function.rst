@@ -125,7 +125,9 @@ The mutant figure can differ with the machine's speed, because the check's own e
 has a budget of about a minute. A later ``make signoff`` from a fresh clone of commit 24b9ba8, on a slower machine
 and without the locked limits beside the checkout, found 28 of 30 and 19 of 20, with survivors 15, 23 and 102.
 There the proof did not settle 15 and 23 within its budget, while on this machine it proved both equivalent in
-every run. The arguments for 15 and 23 above hold in either case.
+every run until release 1.2. The release 1.2 run (``runs/hold_margin.rst``) also found 28 of 30 and 19 of 20 with
+survivors 15, 23 and 102, its draw holding no mutant 30, while the record run of the same flow proved 15 and 23
+equivalent. The arguments for 15 and 23 above hold in either case.
 
 For 30 the argument was also checked with SymbiYosys on a copy of the RTL with probe ports, made by
 ``tests/formal/mutant30/run.sh`` from ``probes.patch`` in the build folder. Beside the real

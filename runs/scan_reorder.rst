@@ -199,7 +199,7 @@ Its stages up to global route gave the same figures as the scratch run above, an
      - Re-ordered
    * - hold buffers at the tree step, global route and ECO
      - 3,514, 301, 110 (3,925)
-     - 1,625, 215, 71 (1,911)
+     - 1,625, 215, 71 (1,911); counted again in release 1.2, 145 (1,985)
    * - setup WNS at global route, estimates
      - -1.5 ps
      - -0.3 ps

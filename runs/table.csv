@@ -39,8 +39,9 @@ route,re-order run 8bf0ed6,,,,,0,,"13,096 violations to 0 in 8 iterations, 60 mi
 eco,re-order run 8bf0ed6,9.6,0.0,-24.0,,,,"extracted before repair; one reg_clk stage off, 71 hold buffers, every net rerouted, 12,855 to 0 in 7 iterations"
 signoff,re-order run 8bf0ed6,4.2,0.0,2.9,,0,7022,"SIGNOFF FAIL as run on rebuilt and record only (views and wire of release 1.0); 47,624 cells, 1,911 hold buffers, slew 47.6 ps, 46.2 mW"
 signoff,rebuild d473245,4.2,0.0,2.9,,0,7022,"make signoff from a fresh clone in 2 h 24 min, SIGNOFF PASS 30 passed, views rebuilt equal (8 of 8), record 18 of 18, every figure equal to the re-order run"
-eco,baseline 24b9ba8,9.6,0.0,-24.0,,,,"release 1.1 reproduced: one reg_clk stage off, 71 hold buffers; FF hold +2.9 ps, 136 endpoints under 6 ps at FF"
+eco,baseline 24b9ba8,9.6,0.0,-24.0,,,,"release 1.1 reproduced: one reg_clk stage off, 145 hold buffers (the log line reads 71); FF hold +2.9 ps, 136 endpoints under 6 ps at FF"
 eco,candidate FF-mean rule,9.6,0.0,-24.0,,,,"one stage off (reg_clk 9.0 ps early at FF), 903 endpoints, 881 hold buffers; stopped in its route"
 eco,candidate 1,9.6,0.0,-24.0,,,,"stage kept (reg_clk 6.2 ps late at FF), hold margin 10 ps: 470 hold buffers; 0 under 6 ps alone, one clk-to-reg_clk endpoint -0.7 ps flat at FF"
 eco,candidate 2 6fe644a,9.6,0.0,-54.0,,,,"as candidate 1 with 30 ps more clk-to-reg_clk hold uncertainty (hold before repair read with it): 478 hold buffers, route 0 violations in 52 min"
 signoff,candidate 2 6fe644a,9.9,0.0,8.5,,0,7056,"47,958 cells, 2,318 hold buffers, 276,793 um, slew 47.6 ps, port skew 25.9 ps, VSS 2.90%, 46.19 mW; 0 under 6 ps at every corner and mode, flat too"
+signoff,release run 6fe644a,9.9,0.0,8.5,,0,7056,"make signoff from a fresh clone in 2 h 44 min, SIGNOFF PASS 30 passed, views rebuilt equal (8 of 8), record 18 of 18, every figure equal to candidate 2; mutants 28 of 30; hold margin 0 under 6 ps at every corner and mode"

@@ -8,55 +8,69 @@ tap's state, covariance and Doppler class.
 
 ![Routed layout](runs/route.png)
 
-The signed layout of the re-order run: the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
+The signed layout of release 1.2: the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
 supply straps across the die.
+
+## Releases
+
+A clone of the landed branch carries no tags, so each release is named by its commit.
+
+| Release | Commit | Tag | Change | Signed by |
+|---|---|---|---|---|
+| 1.0 | f99fb75 | `v1.0` | first signed layout, scan chains as stitched | the clean run with `signoff run --release` at f99fb75; later `make signoff` from a fresh clone of 5effdb0, SIGNOFF PASS (`runs/closure.rst`) |
+| 1.1 | 383f74b | `v1.1` | scan chains re-ordered by clock leaf, half the hold buffers | the re-order run (fresh clone of 8bf0ed6) with `--release` at 383f74b; the rebuild run from a fresh clone of d473245, SIGNOFF PASS (`runs/scan_reorder.rst`) |
+| 1.2 | the commit that adds this row | `v1.2` | hold margin for flat timing: the ECO keeps `reg_clk` at or after `clk` at FF, repairs hold to 10 ps and allows 30 ps more on the `clk` to `reg_clk` crossings | the release run, `make signoff` from a fresh clone of 6fe644a (`runs/hold_margin.rst`) |
+
+A release is built again by `make signoff` on a clone at its commit. A whole run has taken from 2 h 24 min to
+5 h 31 min on 8 threads, depending on the machine.
 
 ## Targets and results
 
-Release 1.1 is the commit tagged `v1.1`. It adds one change to release 1.0: the scan chains are re-ordered by
-clock leaf once the clock tree is built (`SCAN_REORDER`), which halves the hold buffers. Its signed database comes
-from `make signoff` on a fresh clone of commit 8bf0ed6 with an empty `build` on 8 threads (the re-order run), which
-ran without a stop. That run's own verdict was SIGNOFF FAIL on two checks that compare with files committed from
-release 1.0: `rebuilt` (7 of the 8 views change with the chain order and the clock arrivals) and `record` (the
-routed wire grew 6.9%). Every other check and every own check passed. Its views were then committed, `signoff run
-signoff/malchin_kct.toml --record` on its database wrote `runs/signoff.csv` with SIGNOFF PASS, and `signoff run
-signoff/malchin_kct.toml --release` at `v1.1` gave SIGNOFF PASS with 30 checks passed (`runs/scan_reorder.rst`).
-The release 1.1 database was then rebuilt by `make signoff` from a fresh clone of commit d473245 (the same flow,
-with the chain file written by one shared procedure) with an empty `build` on 8 threads, in 2 h 24 min without a
-stop (the rebuild run). It ended with SIGNOFF PASS, 30 checks passed, against the committed views (8 of 8 equal)
-and record (18 of 18), and every own check passed; each figure below equals the rebuild run's.
-
-Release 1.0 (tag `v1.0`) keeps the chains as stitched. Its clean run and a later `make signoff` from a fresh clone
-of 5effdb0, which ran without a stop in 2 h 42 min and ended with SIGNOFF PASS and every own check passed, are in
-`runs/closure.rst`. Every figure below is from the re-order run.
+Release 1.2 changes only the ECO stage of the flow. Its signed database comes from `make signoff` on a fresh clone
+of commit 6fe644a with an empty `build` on 8 threads (the release run), which ran without a stop in 2 h 44 min.
+Its views and record were committed beforehand from candidate 2, a run of the same flow on the release 1.1 route
+(`runs/hold_margin.rst`), and its checkout was brought up to that commit (views and records only) before its
+sign-off step. It ended with SIGNOFF PASS, 30 checks passed, with the views rebuilt equal (8 of 8) and the record
+equal (18 of 18), and every own check passed. Every figure below is from the release run, and the release 1.1
+figure is given where it moved.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.01725 ns, no negative slack | setup +4.2 ps at SS, +185.8 ps TT, +263.2 ps FF | whole sign-off, re-order run |
-| Hold, both modes | no negative slack | +6.9 ps SS, +9.5 ps TT, +2.9 ps FF | whole sign-off, re-order run |
-| Register clock | 2.0345 ns | met (the worst paths are on `clk`) | whole sign-off, re-order run |
-| Clock pin slew at TT | at most 60 ps | 47.6 ps | whole sign-off, re-order run |
-| Registers on port paths | within 30 ps of the mean arrival | 25.5 ps | whole sign-off, re-order run |
-| Static IR drop, workload activity, sources at the bumps | 3% per rail | VDD 1.64%, VSS 2.90% (bank 7 macro at 153.0, 112.4 um) | whole sign-off, re-order run |
-| DRC, LVS, antennas | clean | DRC and LVS passed (no antenna rules in the kit) | whole sign-off, re-order run |
-| Power, workload | none set | 46.2 mW, of which the SRAMs 34.0 mW (estimate) | whole sign-off, re-order run |
-| Sustained rate | 1.0 cycle a tap | 2,048 cycles for 2,048 taps | bench `workload`, re-order run |
-| Observation-to-estimate latency | at most 24 cycles | 18 cycles | bench `workload`, re-order run |
-| Size | about 50,000 instances | 43,905 cells at synthesis, 47,624 placed standard cells and 8 SRAMs (fill and taps left out) | whole sign-off, re-order run |
-| Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um | whole sign-off and `scripts/check_utilization.py`, re-order run |
-| Vt mix | SLVT at most 35% of cells | 5.4% on the signed database | `scripts/check_vt.py`, re-order run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | whole sign-off, re-order run |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | whole sign-off, re-order run |
+| Core clock at SS 0.63 V 100 C | 1.01725 ns, no negative slack | setup +9.9 ps at SS (release 1.1 +4.2), +187.4 ps TT, +264.7 ps FF | whole sign-off, release run |
+| Hold, both modes | no negative slack | +11.3 ps SS, +10.8 ps TT, +8.5 ps FF (release 1.1 +6.9, +9.5, +2.9) | whole sign-off, release run |
+| Hold margin for flat timing | no endpoint under 6 ps at SS, TT or FF in either mode | 0 at each corner and mode (release 1.1: 136 at FF) | `scripts/hold_margin.tcl` at 6 ps, release run |
+| Register clock | 2.0345 ns | met (the worst paths are on `clk`) | whole sign-off, release run |
+| Clock pin slew at TT | at most 60 ps | 47.6 ps | whole sign-off, release run |
+| Registers on port paths | within 30 ps of the mean arrival | 25.9 ps (release 1.1 25.5) | whole sign-off, release run |
+| Static IR drop, workload activity, sources at the bumps | 3% per rail | VDD 1.64%, VSS 2.90% (bank 7 macro at 153.0, 112.4 um) | whole sign-off, release run |
+| DRC, LVS, antennas | clean | DRC and LVS passed (no antenna rules in the kit) | whole sign-off, release run |
+| Power, workload | none set | 46.2 mW, of which the SRAMs 34.0 mW (estimate) | whole sign-off, release run |
+| Sustained rate | 1.0 cycle a tap | 2,048 cycles for 2,048 taps | bench `workload`, release run |
+| Observation-to-estimate latency | at most 24 cycles | 18 cycles | bench `workload`, release run |
+| Size | about 50,000 instances | 43,905 cells at synthesis, 47,958 placed standard cells (release 1.1 47,624) and 8 SRAMs (fill and taps left out) | whole sign-off, release run |
+| Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um | whole sign-off and `scripts/check_utilization.py`, release run |
+| Vt mix | SLVT at most 35% of cells | 5.3% on the signed database (release 1.1 5.4%) | `scripts/check_vt.py`, release run |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (29 of 30 in candidate 2's record run, below) | whole sign-off, release run |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | whole sign-off, release run |
 
-The four classes that the second pass left open (setup, hold on two port paths, the clock slew of three bank 4
-registers, the drop on `VSS`) are closed at their causes, as `runs/closure.rst` records. The hold buffers fell from
-3,925 to 1,911 with the chain re-order (`runs/scan_reorder.rst`), for 6.9% more routed wire and less slack margin
-(SS setup +4.2 ps, FF hold +2.9 ps). What stays open: the ECO's route takes up every net instead of only the
-changed ones, because the incremental route stopped on DRT-1231, and the `VSS` drop of 2.90% lies within 0.1 point
-of its limit. The FF hold margin of 2.9 ps is smaller than the 4 to 6 ps by which flat timing at a top level has
-been seen to read hold inside a block worse than the block alone (`signoff help closing`); flat
-timing of this block inside a chip was not run; 136 endpoints lie under 6 ps of hold slack at FF, none at SS or
-TT (`scripts/hold_margin.tcl`, rebuild run).
+The mutant figure can differ with the machine's speed and load. The check's own proof of a survivor has a budget of
+about a minute. A `make signoff` from a fresh clone of 24b9ba8 on a slower machine found 28 of 30 and 19 of 20,
+because there it did not settle mutants 15 and 23, and the release run found the same, while candidate 2's record
+run proved both equivalent. The written arguments for 15, 23, 30 and 102 are in `runs/function.rst`.
+
+Release 1.2 keeps at least 6 ps of hold slack at every endpoint (+8.5 ps at FF), and 47 ps or more on the `clk` to
+`reg_clk` crossings, because a chip that times the block flat reads hold inside it worse than the block alone. Timed flat in a
+small top with both clock pins' edges coinciding (`scripts/flat_hold.tcl`, `runs/flat_hold.rst`), the paths within
+one clock lose nothing, the `reg_clk` to `clk` crossings gain, and the `clk` to `reg_clk` crossings lose 11.9 ps at
+FF and 29.2 ps at SS. On the release run's database no endpoint inside the block falls under 6 ps in that top. The
+cost is 333 more hold buffers (2,318 against 1,985), 34 um2 (0.5%) of cell area and 0.05% of wire, at equal power,
+and SS setup moved from +4.2 to +9.9 ps on the same path (`runs/hold_margin.rst`).
+
+What stays open: the ECO's route takes up every net instead of only the changed ones, because the incremental route
+stopped on DRT-1231, and the `VSS` drop of 2.90% lies within 0.1 point of its limit. The chip must bring the edges
+of `reg_clk` and `clk` to the block's pins together as the integration notes require. With `reg_clk` taken straight
+from a divider's output while `clk` comes from the root, the divider's clock to output (42 ps at FF) makes the
+`clk` to `reg_clk` crossings miss hold by up to 11.6 ps at FF in that top.
 
 ## RTL freeze
 
@@ -112,11 +126,17 @@ SDC for each mode and corner, the chain definitions, netlist, SPEF and GDS in `b
 a session of one corner) and reads them back (`scripts/check_views.sh`), runs `signoff run
 signoff/malchin_kct.toml` whole, and then the project's own checks: elaboration over the legal `TAPS`, the 28-tap
 workload, the four-state check, the scan shift simulation on the signed netlist, the views' negative cases
-(`tests/views/run.sh`), the Vt share, the outline and the floorplan check on the signed database. It takes about
-three hours on 8 threads, most of it in the two detailed routes.
+(`tests/views/run.sh`), the Vt share, the outline and the floorplan check on the signed database. It takes 2.5 to
+5.5 hours on 8 threads, most of it in the two detailed routes.
 
-`scripts/hold_margin.tcl` counts the endpoints whose hold slack lies under a bound at one corner on the signed
-database (its header gives the variables); it is a report and judges nothing.
+`scripts/hold_margin.tcl` counts the endpoints whose hold slack lies under a bound at one corner and in one mode
+on the signed database, and splits each into clock skew and data path (its header gives the variables). It is a
+report and judges nothing. Release 1.2's target is 0 endpoints under 6 ps at SS, TT and FF in both modes:
+
+    HOLD_MARGIN_ODB=build/flow/results/asap7/malchin_kct/eco/6_final.odb \
+      HOLD_MARGIN_SPEF=build/flow/results/asap7/malchin_kct/eco/6_final.spef \
+      HOLD_MARGIN_CORNER=FF HOLD_MARGIN_MODE=func HOLD_MARGIN_BOUND_PS=6 \
+      openroad -no_splash -exit -threads 4 scripts/hold_margin.tcl
 
 `scripts/flat_hold.tcl` times the block alone and inside a small generated top (`scripts/flat_top.py`,
 `scripts/flat_top.sdc`) at one corner and reports the hold slack lost by each endpoint, by path class:
