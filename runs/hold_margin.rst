@@ -220,6 +220,22 @@ four-state check, scan shift 53 of 53, the views' read-back (22 of 22) and negat
 the outline and the floorplan. ``scripts/hold_margin.tcl`` with a 6 ps bound on its signed database then gave 0
 endpoints at SS, TT and FF in both modes.
 
+Release
+-------
+
+The release record's commit (cd87f05) was tagged ``v1.2``. ``signoff run signoff/malchin_kct.toml --release`` at
+cd87f05 on the release run's database gave::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 167 s
+    PASS  ir           2 of 2 items passed, 452 s
+    PASS  clocks       16 of 16 items passed, 476 s
+    PASS  mutants      2 of 2 items passed, 716 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS malchin_kct: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its mutant check drew mutant 30 and found 29 of 30 and 19 of 20, with survivors 30 and 102.
+
 Not run
 -------
 

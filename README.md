@@ -19,7 +19,7 @@ A clone of the landed branch carries no tags, so each release is named by its co
 |---|---|---|---|---|
 | 1.0 | f99fb75 | `v1.0` | first signed layout, scan chains as stitched | the clean run with `signoff run --release` at f99fb75; later `make signoff` from a fresh clone of 5effdb0, SIGNOFF PASS (`runs/closure.rst`) |
 | 1.1 | 383f74b | `v1.1` | scan chains re-ordered by clock leaf, half the hold buffers | the re-order run (fresh clone of 8bf0ed6) with `--release` at 383f74b; the rebuild run from a fresh clone of d473245, SIGNOFF PASS (`runs/scan_reorder.rst`) |
-| 1.2 | the commit that adds this row | `v1.2` | hold margin for flat timing: the ECO keeps `reg_clk` at or after `clk` at FF, repairs hold to 10 ps and allows 30 ps more on the `clk` to `reg_clk` crossings | the release run, `make signoff` from a fresh clone of 6fe644a (`runs/hold_margin.rst`) |
+| 1.2 | cd87f05 | `v1.2` | hold margin for flat timing: the ECO keeps `reg_clk` at or after `clk` at FF, repairs hold to 10 ps and allows 30 ps more on the `clk` to `reg_clk` crossings | the release run, `make signoff` from a fresh clone of 6fe644a, SIGNOFF PASS, with `--release` at cd87f05 (`runs/hold_margin.rst`) |
 
 A release is built again by `make signoff` on a clone at its commit. A whole run has taken from 2 h 24 min to
 5 h 31 min on 8 threads, depending on the machine.
