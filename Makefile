@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: synth floorplan place images clean ci-flow flow-gates check-floorplan check-floorplan-fails
-.PHONY: cts grt route eco eco-variant final images-final views signoff
+.PHONY: cts grt route eco eco-variant final images-final views signoff hold-margin
 
 synth floorplan:
 	$(ORFS) $@
@@ -43,12 +43,18 @@ flow-gates: place
 check-floorplan: place
 	openroad -no_splash -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
 
-# the check must also reject a layout with one macro out of its row, and say so.
+# the check must also reject a layout with one macro out of its row, and one with a spare cell missing and
+# another in a port zone, and say so.
 check-floorplan-fails: place
 	! openroad -no_splash -python -exit scripts/check_floorplan.py --move-macro $(RESULTS)/3_place.odb \
 	  > $(REPORTS)/check_floorplan_moved.log 2>&1
 	grep -q "^floorplan check failed" $(REPORTS)/check_floorplan_moved.log
 	grep "^FAIL" $(REPORTS)/check_floorplan_moved.log
+	! openroad -no_splash -python -exit scripts/check_floorplan.py --drop-spare $(RESULTS)/3_place.odb \
+	  > $(REPORTS)/check_floorplan_spares.log 2>&1
+	grep -q "^floorplan check failed" $(REPORTS)/check_floorplan_spares.log
+	grep "^FAIL spare cluster .* expected" $(REPORTS)/check_floorplan_spares.log
+	grep "^FAIL .* spare cells in the .* port zone" $(REPORTS)/check_floorplan_spares.log
 
 ci-flow: flow-gates check-floorplan check-floorplan-fails
 
@@ -128,15 +134,45 @@ views-only:
 	done
 	openroad -no_splash -threads 4 -python -exit scripts/write_scan_chains.py \
 	  $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/scan_chains.json $(VIEWS)/malchin_kct.scan
+	openroad -no_splash -threads 4 -python -exit scripts/write_spares.py $(VIEWS_FROM)/6_final.odb \
+	  --list $(VIEWS)/malchin_kct_spares.csv
 	cp $(VIEWS_FROM)/6_final.v $(VIEWS)/malchin_kct.v
 	cp $(VIEWS_FROM)/6_final.spef $(VIEWS)/malchin_kct.spef
 	cp $(VIEWS_FROM)/6_final.gds $(VIEWS)/malchin_kct.gds
 	scripts/check_views.sh $(VIEWS)
 
+# hold margin for a chip that times the block flat, at each corner and mode, two sessions at a time
+HOLD_MARGIN_BOUND_PS := 6
+HOLD_MARGIN_OUT := $(CURDIR)/build/hold_margin
+
+hold-margin:
+	rm -rf $(HOLD_MARGIN_OUT)
+	mkdir -p $(HOLD_MARGIN_OUT)
+	for corner in FF SS TT; do \
+	  for mode in func shift; do \
+	    HOLD_MARGIN_ODB=$(ECO_RESULTS)/6_final.odb HOLD_MARGIN_SPEF=$(ECO_RESULTS)/6_final.spef \
+	      HOLD_MARGIN_CORNER=$$corner HOLD_MARGIN_MODE=$$mode HOLD_MARGIN_BOUND_PS=$(HOLD_MARGIN_BOUND_PS) \
+	      HOLD_MARGIN_OUT=$(HOLD_MARGIN_OUT) openroad -no_splash -exit -threads 4 scripts/hold_margin.tcl \
+	      > $(HOLD_MARGIN_OUT)/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	status=0; \
+	for corner in FF SS TT; do \
+	  for mode in func shift; do \
+	    grep -qx "endpoints under $(HOLD_MARGIN_BOUND_PS) ps: 0" $(HOLD_MARGIN_OUT)/hold_$${mode}_$$corner.txt \
+	      || { echo "hold margin: $$mode $$corner has endpoints under $(HOLD_MARGIN_BOUND_PS) ps, or no report"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # the whole flow, then sign-off and the project's own checks; every check runs before the verdict
 signoff: views
 	status=0; \
 	signoff run signoff/malchin_kct.toml --out build/signoff -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory hold-margin || status=1; \
+	openroad -no_splash -threads 4 -python -exit scripts/write_spares.py $(ECO_RESULTS)/6_final.odb \
+	  --same-as $(RESULTS)/5_2_route_drt.odb || status=1; \
 	tests/taps/elaborate.sh || status=1; \
 	tests/taps/run.sh || status=1; \
 	tests/xprop/run.sh || status=1; \

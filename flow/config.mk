@@ -46,6 +46,20 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# spare cells
+# one cluster of SPARE_MIX and its tie cell at each grid point, so that every row point lies within SPARE_REACH um
+# of a cluster; none in the port zones along the pin edges or in the mouths below the macro channels
+export SPARE_STAGE ?= place
+export SPARE_MIX = SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 INVx4_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 \
+  BUFx4_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
+  XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_REACH = 14
+export SPARE_ROWS = 4
+export SPARE_PORT_ZONE = 5
+export SPARE_MOUTH_DEPTH = 10
+export SPARE_CLOCK_RADIUS = 10
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -112,7 +126,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # M8 and M9 get resistances in the final report session, for the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
-$(flow_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_chains_json.tcl
+$(flow_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_chains_json.tcl $(FLOW_DIR)/spares.tcl
+$(flow_results)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/spares.tcl
 $(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_chains_json.tcl \
   $(LAYER_PARASITICS_FILE)
 $(flow_logs)/6_report.log: $(PRE_FINAL_REPORT_TCL)

@@ -2,34 +2,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
 
-proc clock_root { net } {
-  for { set depth 0 } { $depth < 32 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match ICG* $master] } {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|HB)} $master] } {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
+# spare flops join the chains, on the clock of the flops around them
+source [file join [file dirname [info script]] spares.tcl]
+if { $::env(SPARE_STAGE) == "place" } {
+  place_spares
 }
+connect_spare_clocks
 
 source [file join [file dirname [info script]] scan_chains_json.tcl]
 

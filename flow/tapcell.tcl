@@ -26,3 +26,9 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROW_HALO) \
   -halo_width_y $::env(MACRO_ROW_HALO)
+
+# spare cells enter here when SPARE_STAGE is floorplan
+if { $::env(SPARE_STAGE) == "floorplan" } {
+  source [file join [file dirname [info script]] spares.tcl]
+  place_spares
+}

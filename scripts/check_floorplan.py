@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -11,6 +12,8 @@ MAX_ASPECT = 1.3
 MAX_UTILIZATION = 0.70
 SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+SPARE_NAME = re.compile(r"(spare_\d+_\d+)_(tie|\w+_\d+)$")
+SPARE_SAMPLE = 0.25
 
 failures = []
 
@@ -22,8 +25,9 @@ def fail(message):
 
 def config_values():
     values = {}
-    for line in (ROOT / "flow" / "config.mk").read_text().splitlines():
-        match = re.match(r"export\s+(\w+)\s*:?=\s*(.*)$", line)
+    text = re.sub(r"\\\n\s*", " ", (ROOT / "flow" / "config.mk").read_text())
+    for line in text.splitlines():
+        match = re.match(r"export\s+(\w+)\s*[:?]?=\s*(.*)$", line)
         if match:
             values[match.group(1)] = match.group(2).strip()
     return values
@@ -261,10 +265,161 @@ def check_scan(block):
         fail(f"{len(off_enable)} scan flops have SE off scan_en, such as {off_enable[0]}")
 
 
+def is_flop(inst):
+    return inst.getMaster().getName().startswith("SDF")
+
+
+def rows_box(block):
+    boxes = [row.getBBox() for row in block.getRows()]
+    return odb.Rect(min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+                    max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
+
+
+def signal_iterms(inst, io_type):
+    return [iterm for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL" and iterm.getIoType() == io_type]
+
+
+def check_spares(block, config):
+    words = config.get("SPARE_MIX", "").split()
+    expected = {master: int(count) for master, count in zip(words[0::2], words[1::2])}
+    tie = config.get("SPARE_TIE")
+    expected[tie] = expected.get(tie, 0) + 1
+
+    # clusters by name
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault(match.group(1), []).append(inst)
+    cell_count = sum(len(cells) for cells in clusters.values())
+    print(f"{len(clusters)} spare clusters, {cell_count} spare cells")
+    if not clusters:
+        fail("no spare cluster in the design")
+        return clusters
+
+    # contents
+    for prefix, cells in sorted(clusters.items()):
+        counts = {}
+        for inst in cells:
+            name = inst.getMaster().getName()
+            counts[name] = counts.get(name, 0) + 1
+        for master in sorted(set(expected) | set(counts)):
+            if counts.get(master, 0) != expected.get(master, 0):
+                fail(f"spare cluster {prefix} has {counts.get(master, 0)} of {master}, expected {expected.get(master, 0)}")
+
+    # placement and connections
+    problems = {}
+
+    def note(kind, name):
+        problems.setdefault(kind, []).append(name)
+
+    for prefix, cells in sorted(clusters.items()):
+        ties = [inst for inst in cells if inst.getMaster().getName() == tie]
+        outputs = [iterm.getNet() for inst in ties for iterm in signal_iterms(inst, "OUTPUT")]
+        tie_net = outputs[0] if outputs else None
+        if tie_net is None:
+            fail(f"spare cluster {prefix} has no tie net")
+        for inst in cells:
+            name = inst.getName()
+            flop = is_flop(inst)
+            if inst.getPlacementStatus() != "FIRM":
+                note("are not FIXED", name)
+            if not flop and not inst.isDoNotTouch():
+                note("are not dont_touch", name)
+            for iterm in signal_iterms(inst, "INPUT"):
+                if flop and iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
+                    continue
+                net = iterm.getNet()
+                if tie_net is not None and (net is None or net.getName() != tie_net.getName()):
+                    note("have an input off the tie net of their cluster", f"{name}/{iterm.getMTerm().getName()}")
+            if flop:
+                clock = inst.findITerm("CLK").getNet()
+                if clock is None or not (driven_by_port(clock, "clk") or driven_by_port(clock, "reg_clk")):
+                    note("are flops with CLK off clk and reg_clk", name)
+                if inst.findITerm("SI").getNet() is None:
+                    note("are flops with SI open", name)
+            elif inst.getMaster().getName() != tie:
+                if any(iterm.getNet() is not None for iterm in signal_iterms(inst, "OUTPUT")):
+                    note("are gates with a connected output", name)
+    for kind, names in problems.items():
+        fail(f"{len(names)} spare cells {kind}, such as {names[0]}")
+    return clusters
+
+
+def cluster_centre(cells):
+    boxes = [inst.getBBox() for inst in cells]
+    return ((min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2,
+            (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2)
+
+
+def check_spare_reach(block, dbu, config, clusters):
+    limit = float(config["SPARE_REACH"]) + 1.0
+    centres = [tuple(value / dbu for value in cluster_centre(cells)) for cells in clusters.values()]
+    worst = (0.0, None, None)
+    for row in block.getRows():
+        box = row.getBBox()
+        x0, x1 = box.xMin() / dbu, box.xMax() / dbu
+        steps = max(1, math.ceil((x1 - x0) / SPARE_SAMPLE))
+        for y in (box.yMin() / dbu, box.yMax() / dbu):
+            offsets = [(cx, (cy - y) ** 2) for cx, cy in centres]
+            for step in range(steps + 1):
+                x = x0 + (x1 - x0) * step / steps
+                nearest = min((x - cx) ** 2 + dy2 for cx, dy2 in offsets)
+                if nearest > worst[0]:
+                    worst = (nearest, (x, y), row.getName())
+    distance = math.sqrt(worst[0])
+    x, y = worst[1]
+    print(f"largest distance from a row point to a spare cluster {distance:.2f} um, at ({x:.3f}, {y:.3f}) in row {worst[2]}")
+    if distance > limit:
+        fail(f"row point ({x:.3f}, {y:.3f}) is {distance:.2f} um from the nearest spare cluster, more than {limit:.1f} um")
+
+
+def check_spare_keepouts(block, dbu, config, clusters, keepouts):
+    rows = rows_box(block)
+    zone = round(float(config["SPARE_PORT_ZONE"]) * dbu)
+    depth = round(float(config["SPARE_MOUTH_DEPTH"]) * dbu)
+    halo = round(float(config["MACRO_ROW_HALO"]) * dbu)
+    areas = [
+        ("west port zone", odb.Rect(rows.xMin(), rows.yMin(), rows.xMin() + zone, rows.yMax())),
+        ("east port zone", odb.Rect(rows.xMax() - zone, rows.yMin(), rows.xMax(), rows.yMax())),
+        ("south port zone", odb.Rect(rows.xMin(), rows.yMin(), rows.xMax(), rows.yMin() + zone)),
+    ]
+
+    # channel mouths, between neighbours of one macro row
+    macro_rows = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            key = next((y for y in macro_rows if abs(y - box.yMin()) <= dbu), box.yMin())
+            macro_rows.setdefault(key, []).append(box)
+    for boxes in macro_rows.values():
+        boxes.sort(key=lambda box: box.xMin())
+        for left, right in zip(boxes, boxes[1:]):
+            if right.xMin() - left.xMax() < dbu:
+                continue
+            if left.yMin() + left.yMax() > rows.yMin() + rows.yMax():
+                top = min(rows.yMax(), left.yMin())
+                mouth = odb.Rect(left.xMax() - halo, top - depth, right.xMin() + halo, top)
+            else:
+                bottom = max(rows.yMin(), left.yMax())
+                mouth = odb.Rect(left.xMax() - halo, bottom, right.xMin() + halo, bottom + depth)
+            areas.append((f"mouth at {left.xMax() / dbu:.1f} um", mouth))
+
+    for name, area in areas + [(f"keep-out of {name}", area) for name, area in keepouts]:
+        inside = [inst.getName() for cells in clusters.values() for inst in cells if overlaps(inst.getBBox(), area)]
+        if inside:
+            fail(f"{len(inside)} spare cells in the {name}, such as {inside[0]}")
+    above = [inst.getName() for cells in clusters.values() for inst in cells if inst.getBBox().yMax() > rows.yMax()]
+    if above:
+        fail(f"{len(above)} spare cells in the macro band, such as {above[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("--move-macro", action="store_true", help="shift bank 0 by 10 um before checking")
+    parser.add_argument("--drop-spare", action="store_true",
+                        help="remove a spare cell from one cluster and move one of another into a port zone before checking")
     args = parser.parse_args()
 
     db = odb.read_db(odb.dbDatabase.create(), args.odb)
@@ -283,11 +438,33 @@ def main():
         bank.setPlacementStatus("FIRM")
         print(f"moved {bank.getName()} by 10 um to the east")
 
+    if args.drop_spare:
+        spares = sorted((inst for inst in block.getInsts() if SPARE_NAME.match(inst.getName())), key=lambda inst: inst.getName())
+        first = next(inst for inst in spares if not is_flop(inst) and not inst.getName().endswith("_tie"))
+        prefix = SPARE_NAME.match(first.getName()).group(1)
+        moved = next(inst for inst in spares if SPARE_NAME.match(inst.getName()).group(1) != prefix)
+        print(f"removed {first.getName()}")
+        # odb refuses to destroy a dont_touch cell or to take it off a dont_touch net
+        first.setDoNotTouch(False)
+        for iterm in first.getITerms():
+            if iterm.getNet() is not None:
+                iterm.getNet().setDoNotTouch(False)
+        odb.dbInst.destroy(first)
+        x0 = min(row.getBBox().xMin() for row in block.getRows())
+        moved.setPlacementStatus("PLACED")
+        moved.setLocation(x0 + dbu, moved.getLocation()[1])
+        moved.setPlacementStatus("FIRM")
+        print(f"moved {moved.getName()} to 1 um from the west end of the rows")
+
     check_outline(block, dbu)
     keepouts = check_macros(block, dbu, config)
     check_keepouts(block, dbu, keepouts)
     check_pins(block, dbu, config)
     check_scan(block)
+    clusters = check_spares(block, config)
+    if clusters:
+        check_spare_reach(block, dbu, config, clusters)
+        check_spare_keepouts(block, dbu, config, clusters, keepouts)
 
     if failures:
         print(f"floorplan check failed: {len(failures)} problems")

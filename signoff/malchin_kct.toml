@@ -75,6 +75,12 @@ sources.VSS = [
   ["M9", 128.052, 66.000], ["M9", 128.052, 94.000], ["M9", 128.052, 100.000], ["M9", 128.052, 106.000],
 ]
 
+# The ECO repairs timing on the routed database by sizing and buffering, and leaves the spare cells as placed.
+[frozen]
+start = "build/flow/results/asap7/malchin_kct/base/5_2_route_drt.odb"
+keep = ["logic", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO stage changes only sizes and buffers on the routed database, and places its new cells in free sites"
+
 # hand-off views, written by make views from the signed database
 [[rebuilt]]
 committed = "views/malchin_kct.lef"
@@ -107,3 +113,7 @@ built = "build/views/malchin_kct_shift_ff.sdc"
 [[rebuilt]]
 committed = "views/malchin_kct.scan"
 built = "build/views/malchin_kct.scan"
+
+[[rebuilt]]
+committed = "views/malchin_kct_spares.csv"
+built = "build/views/malchin_kct_spares.csv"
