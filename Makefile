@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: synth floorplan place images clean ci-flow flow-gates check-floorplan check-floorplan-fails
-.PHONY: cts grt route eco eco-variant final images-final views signoff hold-margin
+.PHONY: cts grt route eco eco-variant final images-final views signoff hold-margin spare-trial
 
 synth floorplan:
 	$(ORFS) $@
@@ -165,6 +165,17 @@ hold-margin:
 	  done; \
 	done; \
 	exit $$status
+
+# the spare clusters added to a copy of a signed database, as a flow variant that sign-off can read
+# (signoff run ... -D variant=spare_trial)
+SPARE_TRIAL_FROM ?= $(ECO_RESULTS)
+SPARE_TRIAL := $(WORK_HOME)/results/asap7/malchin_kct/spare_trial
+
+spare-trial:
+	mkdir -p $(SPARE_TRIAL)
+	cp $(SPARE_TRIAL_FROM)/6_final.gds $(SPARE_TRIAL)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_trial.tcl RUN_LOG_NAME_STEM=spare_trial \
+	  SPARE_TRIAL_ODB=$(SPARE_TRIAL_FROM)/6_final.odb SPARE_TRIAL_OUT=$(SPARE_TRIAL)/6_final.odb
 
 # the whole flow, then sign-off and the project's own checks; every check runs before the verdict
 signoff: views

@@ -128,6 +128,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
 $(flow_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_chains_json.tcl $(FLOW_DIR)/spares.tcl
 $(flow_results)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/spares.tcl
-$(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_chains_json.tcl \
+$(flow_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_chains_json.tcl $(FLOW_DIR)/spares.tcl \
   $(LAYER_PARASITICS_FILE)
 $(flow_logs)/6_report.log: $(PRE_FINAL_REPORT_TCL)

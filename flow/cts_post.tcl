@@ -22,6 +22,10 @@ proc tree_step { net } {
   return {}
 }
 
+# spare flops
+source [file join [file dirname [info script]] spares.tcl]
+hang_spare_clocks $::spare_clock_ports
+
 set registers [register_clock_pins]
 
 # macro clocks

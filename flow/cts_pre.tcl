@@ -10,3 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 941 "[expr { [llength $::macro_clock_nets] / 2 }] macro clock pins taken off before the tree"
+
+# spare flops
+source [file join [file dirname [info script]] spares.tcl]
+set ::spare_clock_ports [take_spare_clocks]

@@ -308,8 +308,8 @@ proc spare_cluster_width { cells } {
   return $width
 }
 
-# clock port behind a flop's clock pin, through clock gates and buffers
-proc clock_root { net } {
+# clock port behind a clock pin's net, through buffers and, unless through_gates is 0, clock gates
+proc clock_root { net { through_gates 1 } } {
   for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] == "INPUT" } {
@@ -326,7 +326,7 @@ proc clock_root { net } {
       return ""
     }
     set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
+    if { $through_gates && [string match ICG* $master] } {
       set net [[$driver findITerm CLK] getNet]
     } elseif { [regexp {^(BUF|HB)} $master] } {
       set net [[$driver findITerm A] getNet]
@@ -337,18 +337,19 @@ proc clock_root { net } {
   return ""
 }
 
-# each spare flop takes the clock of most flops within SPARE_CLOCK_RADIUS of it
+# Each spare flop takes the clock of most flops within SPARE_CLOCK_RADIUS of its cluster. Where the other clock
+# has at least a fifth of them, the second flop of the cluster takes that one, so that either clock has a spare.
 proc connect_spare_clocks { } {
   set block [ord::get_db_block]
   set radius [ord::microns_to_dbu $::env(SPARE_CLOCK_RADIUS)]
   set flops {}
-  set spares {}
+  set clusters [dict create]
   foreach inst [$block getInsts] {
     if { ![string match SDFH* [[$inst getMaster] getName]] } {
       continue
     }
-    if { [string match spare_* [$inst getName]] } {
-      lappend spares $inst
+    if { [regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> prefix] } {
+      dict lappend clusters $prefix $inst
       continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]
@@ -356,8 +357,8 @@ proc connect_spare_clocks { } {
     lappend flops [list $x $y $root]
   }
   set counts [dict create]
-  foreach spare $spares {
-    lassign [$spare getLocation] sx sy
+  dict for {prefix spares} $clusters {
+    lassign [[lindex $spares 0] getLocation] sx sy
     set votes [dict create clk 0 reg_clk 0]
     foreach flop $flops {
       lassign $flop x y root
@@ -366,10 +367,78 @@ proc connect_spare_clocks { } {
       }
     }
     set clock [expr { [dict get $votes reg_clk] > [dict get $votes clk] ? "reg_clk" : "clk" }]
-    set pin [$spare findITerm CLK]
-    $pin disconnect
-    $pin connect [[$block findBTerm $clock] getNet]
-    dict incr counts $clock
+    set other [expr { $clock == "clk" ? "reg_clk" : "clk" }]
+    set clocks [list $clock $clock]
+    if { [dict get $votes $other] >= 0.2 * ([dict get $votes clk] + [dict get $votes reg_clk]) } {
+      set clocks [list $clock $other]
+    }
+    foreach spare [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $spares] \
+        clock $clocks {
+      set pin [$spare findITerm CLK]
+      $pin disconnect
+      $pin connect [[$block findBTerm $clock] getNet]
+      dict incr counts $clock
+    }
   }
   utl::info FLW 966 "spare flops on each clock: $counts"
+}
+
+# Spare flop clock pins are taken off before the tree is built, so that the tree and the macro branches come out
+# as for the logic alone, and each is hung afterwards on the ungated leaf net of its clock with the clock pin
+# nearest to it.
+proc take_spare_clocks { } {
+  set ports {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
+      set pin [$inst findITerm CLK]
+      lappend ports [$inst getName] [clock_root [$pin getNet]]
+      $pin disconnect
+    }
+  }
+  utl::info FLW 969 "[expr { [llength $ports] / 2 }] spare flop clock pins taken off before the tree"
+  return $ports
+}
+
+proc hang_spare_clocks { ports } {
+  set block [ord::get_db_block]
+
+  # clock pins on ungated tree nets, by clock
+  set sinks [dict create clk {} reg_clk {}]
+  foreach inst [$block getInsts] {
+    if { [string match spare_* [$inst getName]] || ![regexp {^(SDF|ICG|DLL)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set root [clock_root $net 0]
+    if { [dict exists $sinks $root] } {
+      lassign [$inst getLocation] x y
+      dict lappend sinks $root [list $x $y $net]
+    }
+  }
+
+  set longest 0
+  foreach {name port} $ports {
+    set spare [$block findInst $name]
+    lassign [$spare getLocation] sx sy
+    set nearest {}
+    set nearest_distance 1e18
+    foreach sink [dict get $sinks $port] {
+      lassign $sink x y net
+      set distance [expr { abs($x - $sx) + abs($y - $sy) }]
+      if { $distance < $nearest_distance } {
+        set nearest $net
+        set nearest_distance $distance
+      }
+    }
+    if { $nearest == {} } {
+      utl::error FLW 970 "no ungated $port leaf for $name"
+    }
+    [$spare findITerm CLK] connect $nearest
+    set longest [expr { max($longest, $nearest_distance) }]
+  }
+  utl::info FLW 971 [format "%d spare flops hung on the nearest ungated leaf, at most %.1f um from its nearest clock pin" \
+    [expr { [llength $ports] / 2 }] [ord::dbu_to_microns $longest]]
 }
