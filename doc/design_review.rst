@@ -1,9 +1,9 @@
 Malchin-KCT design review
 =========================
 
-The plan was reviewed against the Malchin-KCT block implementation specification twice, by reading alone. Each row
-below is a fault that was shown with a worked case, the fix that the plan and the RTL carry, and the test or run that
-covers it. Runs are named as in the testbench (``+test=NAME``).
+The plan was reviewed against the Malchin-KCT block implementation specification twice, by reading alone, and its
+spare cells once more for release 1.3. Each row below is a fault that was shown with a worked case, the fix that the
+plan, the RTL or the flow carry, and the test or run that covers it. Runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -130,3 +130,80 @@ Second review
      - serious
      - Every strobe sets the symbol counter on arrival, and a held strobe keeps its own symbol number for its pass.
      - ``errors`` (strobe overrun followed by pilot passes)
+
+Spare cells review
+------------------
+
+The spare cells of release 1.3 were reviewed against the plan with the figures of the release 1.2 signed database
+and of the stage trial that places the spares after global placement (``runs/spares.rst``), on placement estimates
+in read-only timing sessions. The fixes are in the plan (Floorplan, Spare cells) and in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The second case in the link accumulator. A compare bit changed through the spare ``XOR2x1`` on the
+       saturation select of the sums (``NAND2x1``, ``AND3x1`` and a ``BUFx5`` into 29 pins) adds about 38 ps at SS,
+       and the ``AO22x1`` for a new clamp bit about 45 ps more. Release 1.2 signed with 32.2 ps of setup slack at
+       ``rpt_var``, 36.1 ps at ``var_sum``, 44.3 ps at ``rpt_innov`` and 45.6 ps at ``innov_sum``. Of the 25 gates
+       of the loop 20 are SLVT, so an LVT spare is slower than the cells around it.
+     - serious
+     - The accumulator's add, saturate and hold are taken out of the second case. The plan states that an endpoint
+       with less than 85 ps of setup slack at SS (two LVT spare gates) cannot take a spare gate in series, so a
+       change there needs new base layers. The update's final saturation (``out_p``, 735 ps) stays in the case.
+     - open, a rule for the author of a fix
+   * - 2
+     - The 71 spare flops on ``clk`` join the ungated register tree, which grows from 165 to 236 registers and gets
+       17 leaf buffers where it had none, so the macro clock branches move. In the stage trial bank 0 hangs on a
+       net without delay stages instead of one with four, and its lead at FF falls from +25.7 to -7.0 ps on
+       placement estimates, bank 2's from +25.3 to +1.5 ps. Hold repair after the tree then puts 164 and 60 buffers
+       on the inputs of banks 0 and 2 (none before) at their channel mouths, most of the rise from 1,625 to 1,882
+       hold buffers. A spare flop is therefore not a sink of the tree of the logic around it, which is gated.
+     - moderate
+     - The spare flops' clock pins are taken off before the tree, as the macro clock pins are, and each is joined
+       after the tree, ahead of the macro branches, to the ungated leaf net of its clock with the nearest clock
+       pin. Choosing each branch on its FF lead as well was not taken up.
+     - tree stage of the next run against release 1.2 in ``runs/spares.rst`` (leads at SS and FF, hold buffers at
+       each bank's inputs)
+   * - 3
+     - The first case takes three NOR2 for the sticky bit from the cluster beside the counters, and the plan allows
+       up to three gates of one kind from one cluster, but a cluster holds two ``NOR2x1``. In the stage trial the
+       third comes from ``spare_1_1``, 13.6 um from ``count_overrun``, against 4.8 um for ``spare_1_2``.
+     - minor
+     - The sticky bit is counted as one cluster serves it (an AOI21 on ``QN`` with a NOR2 and two INV for the event,
+       clear and reset), and the bound is given as the cluster's own counts.
+     - open, a rule for the author of a fix
+   * - 4
+     - The third case's new ``CTRL`` bit (a flop, an AO22 and an INV) has no reset term. A spare flop has no reset
+       pin, so after ``reg_rst_n`` the bit keeps its power-up value and gates a scheduler control with an unknown.
+       The register port's own control registers clear on ``reg_rst_n`` or ``reg_in_reset``.
+     - minor
+     - The case adds a NOR2 with ``reg_in_reset`` behind the hold select and an INV. One cluster still serves it
+       with its three inverters, the AO22, two NOR2 and two NAND2.
+     - four-state simulation (``tests/xprop``) on the changed netlist
+   * - 5
+     - A change in the class access that needs a ``reg_clk`` flop beside ``u_reg_axi.class_link`` and
+       ``u_tap_store.start_bank`` (on ``command_clk``, at 73 to 75 um by 52 to 59 um). The nearest cluster,
+       3.7 um away, holds two ``clk`` flops, and the nearest ``reg_clk`` spare flop is 33 to 38.5 um away. In the
+       stage trial 64 ``reg_clk`` flops lie more than 20 um from a ``reg_clk`` spare flop, and 73 flops of
+       ``cfg_active`` lie 20 to 24.8 um from a ``clk`` one, because the south row's clusters took ``reg_clk``.
+     - minor
+     - A cluster whose second clock has at least a fifth of the flops within ``SPARE_CLOCK_RADIUS`` gets one spare
+       flop on each clock. The reach from every flop to a spare flop on its own clock is measured in the run record,
+       and the floorplan check does not bound it.
+     - reach for each clock in ``runs/spares.rst``
+   * - 6
+     - The first case carried out through the project's ECO stage. It repairs setup by sizing and hold by new
+       buffers (478 in release 1.2), and each of these changes the base layers. The [frozen] table of release 1.3
+       keeps logic, pins, pin order, outline and placement, which allow added and resized cells, and the spare
+       list check compares only the spares. Nothing holds a fix to the metal layers.
+     - moderate
+     - The plan states that a fix adds, sizes and moves no cell and meets timing with spares and rewiring alone,
+       and that the fix's sign-off configuration keeps ``base_layers`` in its [frozen] table.
+     - sign-off frozen check of the fix's configuration (``base_layers``)

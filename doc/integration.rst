@@ -14,8 +14,8 @@ Views
 
 ``make views`` writes the views from the signed database, the final database of the ECO stage, into
 ``build/views``. Each timed view is written in an openroad session that loads one corner, because with several
-corners loaded the fast view gets the slow clock-to-output. The LEF, both Liberty files, the four SDC files and
-the chain definitions are also committed under ``views/``, and sign-off compares each with the one just built.
+corners loaded the fast view gets the slow clock-to-output. The LEF, both Liberty files, the four SDC files,
+the chain definitions and the spare list are also committed under ``views/``, and sign-off compares each with the one just built.
 ``scripts/check_views.sh`` reads every view back with the tool that consumes it (LEF and Liberty into OpenROAD
 and OpenSTA around a small top that times the block's ports against the budgets below, the SDC files into
 OpenSTA on the netlist with its SPEF, and the netlist into Yosys) and ends with a count of passed and failed
@@ -51,6 +51,9 @@ checks.
    * - chain definitions
      - ``malchin_kct.scan``
      - The eight scan chains in shift order (see below).
+   * - spare cells
+     - ``malchin_kct_spares.csv``
+     - Every spare cell of the base layers, with its master, placement and clock (see below).
    * - parasitics and layout
      - ``malchin_kct.spef``, ``malchin_kct.gds``
      - The extraction and the GDS of the signed layout. The eight SRAMs are references to an empty
@@ -78,6 +81,24 @@ from 0 (``-`` for a lockup latch), ``CLOCK`` is ``clk`` or ``reg_clk``, ``PARITY
 ``scan_in`` inverted, and ``INSTANCE`` is the netlist name without the Verilog escape. ``SDFH`` flops drive only
 ``QN``, so the parity changes after every flop, and ``scan_out_parity`` is the chain length modulo 2.
 ``scan_out`` passes through an AND gate with ``scan_en``, so it reads 0 in the functional mode.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold 40 clusters of spare cells over the standard-cell rows, so that a later functional change can
+be made in the metal layers alone. The spare list is the input of such a change. It has a comment line and a
+header line, then one line for each cell, as in::
+
+    spare_3_1_NAND2x1_0,NAND2x1_ASAP7_75t_L,85.050,27.810,MX,-
+
+The columns are the instance, the master, the placement origin in um, the orientation, and for a flop the clock port
+whose tree clocks it (``clk`` or ``reg_clk``, ``-`` for a gate). A cluster is named ``spare_COLUMN_ROW`` from the
+south-west and holds two ``SDFHx1`` flops, two ``INVx2``, an ``INVx4``, a ``BUFx2``, a ``BUFx4``, two ``NAND2x1``,
+two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an ``AO22x1`` and the ``TIELOx1`` that holds every
+spare input low, all LVT. The gates' outputs are open. A spare flop's ``D`` is tied low, its ``SE`` is on the scan
+enable, and it is an element of a scan chain in the chain definitions, so a change that uses it rewires ``D`` and
+adds loads to ``QN`` while the chain stays whole. The spares are FIXED, and the gates and tie cells are marked
+dont_touch in the database.
 
 Pins
 ----

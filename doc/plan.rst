@@ -539,6 +539,158 @@ flush with the core edge the first macro pin would lie between two tracks. No ro
 macros. The halo also sets where the side pins end (2.0 um below the row, at 89.632 um) and matches the 2.0 um halo
 of each macro's supply grid. The second pass routed the channels with no overflow and no violation.
 
+Spare cells
+~~~~~~~~~~~
+
+A functional fix after tape-out should need new metal masks only. Clusters of unused cells are therefore placed
+over the standard-cell rows, so that a change of a few flops and a few tens of gates in any unit can be wired from
+the nearest clusters. The changes that this block can be expected to need are small edits of control and
+status logic, and three of them set the mix, the grid and the size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cells
+     - Clusters and distance
+   * - a sticky status bit, set by an event in the ``clk`` domain, cleared through ``CTRL`` and read in ``ERROR``
+     - one flop on ``clk`` beside the scheduler's counters, whose ``D`` is an AOI21 of ``QN`` and the inverted
+       event, cleared by a NOR2 and an INV of the counter clear and the core reset (one flop, an AOI21, a NOR2, two
+       INV). In the read path an OAI21 of the inverted ``ERROR`` select, ``QN`` and the inverted old read data bit 4,
+       with two INV, and up to six NAND2, NOR2 and INV to decode the ``ERROR`` address where no select net exists
+     - the flop and its logic from the cluster 9.6 um from the counters (``u_pass_sched.count_overrun``), the read
+       logic from the two clusters 9 to 10 um from the read-data and read-address registers, a wire of about 55 um
+       between them
+   * - a changed comparison or bound in the Kalman update (a saturation bound, or ``>`` made ``>=``)
+     - no flop, two to six gates: an XOR2 to change one bit of a compare, NAND2 and NOR2 to change its terms, an AO22
+       or AOI21 to choose the new clamp bit
+     - one cluster, 9.2 um from ``u_kf_update.out_p``
+   * - a scheduler control inverted or gated by a new condition
+     - an INV to invert, a NAND2 and INV or an AOI21 to gate. Where the condition is a new ``CTRL`` bit, one flop on
+       ``reg_clk`` whose ``D`` is an AO22 hold select with two INV, cleared by a NOR2 with ``reg_in_reset`` and an
+       INV, and up to two NAND2 and a NOR2 of write decode
+     - the gate from the cluster 9.6 um from ``u_pass_sched.iss_valid``, the register bit from the ``reg_clk``
+       cluster 6.2 um from the register words, a wire of about 40 um between them
+
+The distances were measured on a copy of the release 1.2 signed database with the clusters added in free sites
+(``runs/spares.rst``). Each local part of a case takes no more of a kind than one cluster holds, and a case draws
+on at most three clusters.
+
+A spare gate in series costs about 38 ps (``XOR2x1``) to 45 ps (``AO22x1``) at SS, so a path with less than about
+85 ps of setup slack at SS cannot take a change through two spare gates. In release 1.2 that holds for 656 of
+15,016 setup endpoints, among them the link accumulator's add, saturate and hold loop (32 to 46 ps at ``rpt_var``,
+``var_sum``, ``rpt_innov`` and ``innov_sum``), where 20 of the loop's 25 gates are SLVT. A changed bound in the link
+accumulator therefore needs new base layers, and the second case is served in the Kalman update, whose final
+saturation has 735 ps.
+
+A fix made with the spares adds, sizes and moves no cell. It meets timing by its choice of spares and wiring alone,
+and its sign-off configuration keeps ``base_layers`` in its [frozen] table, so that sign-off shows a metal-only
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+     - Reason
+   * - ``SDFHx1`` (the design's scan flop, LVT)
+     - 2
+     - one flop for a status or control bit and one for a second bit or a pipeline stage
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - inverting a control, ``QN`` to ``Q``, and a stronger driver for a longer spare wire
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - repeating a spare wire of 40 to 60 um, or fixing a hold miss that a change brings
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - gating, decoding and set, hold and clear logic
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - an AND-OR or OR-AND term in one stage, such as adding a bit to a read mux
+   * - ``XOR2x1``
+     - 1
+     - a changed compare bit or parity, and an inverter that a new signal can control
+   * - ``AO22x1``
+     - 1
+     - a 2:1 select
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input low
+
+Every cell is LVT, the Vt of the design's flops and most of its logic. On the few SLVT paths a spare is slower than
+the cells around it, as the second case shows.
+
+The grid is derived by the flow script from the rows and the macros, so one script serves any legal ``TAPS``. It
+takes the box of the standard-cell rows (164.592 x 87.21 um at 32 taps, since no row enters the macro band) and
+chooses the fewest columns and rows of clusters whose cells have a half diagonal of at most ``SPARE_REACH`` (14 um).
+That gives 8 x 5 clusters at a pitch of 20.57 x 17.44 um and a largest distance of 13.5 um from a row point to a
+cluster centre, within the 15 um aimed for. A cluster that would overlap a keep-out is moved the shortest way out of
+it. The keep-outs are the port zones of ``SPARE_PORT_ZONE`` (5 um) along the west, south and east edges, where the
+port buffers and port registers stand, and the mouth of each macro channel, the channel widened by the macro halo on
+each side and 10 um deep (``SPARE_MOUTH_DEPTH``), where the access registers and their hold buffers stand. At 32 taps
+two clusters of the top row move 0.16 um out of a mouth. The cells of a cluster fill four neighbouring rows, widest
+first, about 2 um across.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - cells
+     - 40 clusters of 16, 640 cells, 80 of them flops
+   * - area
+     - 2.041 um2 a cluster, 81.6 um2 in all
+   * - share
+     - 1.16% of the release 1.2 standard-cell area (7,055.6 um2), 0.57% of the row area
+
+Each spare flop is a sink of the tree of the logic around it, so that a later change leaves the tree alone. Its clock
+is that of most flops within ``SPARE_CLOCK_RADIUS`` (10 um) of its cluster once they are placed, ``clk`` over most
+of the core and ``reg_clk`` beside the register words and the AXI registers. Where the other clock has at least a
+fifth of those flops, the cluster's second flop takes it, so that a change there finds a flop on either clock. The
+flop clock pins are taken off before the tree is built and each is hung afterwards on the ungated leaf net of its
+clock with the nearest clock pin, ahead of the macro clock branches. With the spares as sinks of the tree builder,
+the ungated ``clk`` tree grew from 165 to 236 registers and 17 leaf buffers, the branches of banks 0 and 2 lost
+their delay stages and 224 more hold buffers went onto their inputs (design review, spare cells, row 2).
+
+A spare flop's ``D`` is tied low, its ``SE`` is on the scan enable and the scan stitch takes it into a chain like
+any other flop, so that full scan still holds once a later change uses it. A change that uses a spare flop
+rewires its ``D`` and adds a load to its ``QN``, and the chain stays whole. The gates' inputs are tied low and their
+outputs are left open.
+
+The spares are placed FIXED when they are made, so that no placement step moves them. The gates and tie cells are
+also marked dont_touch, so that no repair sizes, buffers or removes them. The flops are not marked, because the
+tree builder stops on a dont_touch flop (ODB-0370, as the tool notes of ``signoff help closing`` report). No repair
+can size a flop, since every scan flop master is a don't-use cell, and none removes one. A spare flop's
+scan input and output belong to its chain, which may get hold buffers like any other. global_connect skips
+dont_touch cells, so the script joins their supplies itself.
+
+The spares enter after global placement (``SPARE_STAGE`` = place), ahead of the scan stitch, placement repair and
+every later step. The global placement is then that of the design without spares, and detailed placement moves the
+cells that the clusters cover a short way. Placing them in the floorplan (``SPARE_STAGE`` = floorplan), where global
+placement flows round them, was tried on the same synthesis with four threads, and lost at placement and after the
+tree (``runs/spares.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage trial, four threads
+     - Release 1.2 (eight threads)
+     - Spares after global placement
+     - Spares in the floorplan
+   * - setup WNS at SS after placement, estimated
+     - +6.1 ps
+     - +7.4 ps
+     - -24.8 ps
+   * - setup and hold WNS after the tree
+     - +5.3 ps, +0.5 ps
+     - +5.6 ps, +1.1 ps
+     - +4.9 ps, +0.1 ps
+   * - hold buffers after the tree
+     - 1,625
+     - 1,882
+     - 2,240
+
 Power grid
 ----------
 

@@ -65,6 +65,69 @@ def spare_state(block):
     return state
 
 
+def print_figures(block):
+    """Spare counts and area, and the distance from each flop to the nearest spare flop on its own clock."""
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    masters = {}
+    spare_area = 0.0
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "ENDCAP", "CORE_WELLTAP") or master.isFiller():
+            continue
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        cell_area += area
+        if inst.getName().startswith("spare_"):
+            masters[master.getName()] = masters.get(master.getName(), 0) + 1
+            spare_area += area
+    macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
+                     for inst in block.getInsts() if inst.getMaster().isBlock())
+    core_area = core.dx() * core.dy() / dbu / dbu
+    for name in sorted(masters):
+        print(f"spare {name}: {masters[name]}")
+    print(f"spare cells {sum(masters.values())}, {spare_area:.1f} um2, {100 * spare_area / cell_area:.2f}% of the "
+          f"standard-cell area of {cell_area:.1f} um2 (taps and fill left out)")
+    print(f"utilization with spares {100 * (cell_area + macro_area) / core_area:.2f}%, without "
+          f"{100 * (cell_area - spare_area + macro_area) / core_area:.2f}% (cells and macros over the core)")
+
+    spares = {}
+    flops = []
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith("SDF"):
+            continue
+        x, y = inst.getLocation()
+        clock = clock_root_through_gates(inst.findITerm("CLK").getNet())
+        if inst.getName().startswith("spare_"):
+            spares.setdefault(clock, []).append((x / dbu, y / dbu))
+        else:
+            flops.append((clock, x / dbu, y / dbu))
+    for clock in sorted({flop[0] for flop in flops}):
+        distances = [min(abs(x - sx) + abs(y - sy) for sx, sy in spares.get(clock, [(1e9, 1e9)]))
+                     for name, x, y in flops if name == clock]
+        print(f"{clock}: {len(spares.get(clock, []))} spare flops, {len(distances)} flops, nearest spare flop on "
+              f"the same clock at most {max(distances):.1f} um away (Manhattan), {sum(d > 20 for d in distances)} "
+              f"flops over 20 um")
+
+
+def clock_root_through_gates(net):
+    for _ in range(64):
+        if net is None:
+            return "none"
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return "none"
+        inst = drivers[0].getInst()
+        pin = "CLK" if inst.getMaster().getName().startswith("ICG") else "A"
+        if not inst.getMaster().getName().startswith(("ICG", "BUF", "HB")):
+            return "none"
+        net = inst.findITerm(pin).getNet()
+    return "none"
+
+
 def read_block(path):
     db = odb.read_db(odb.dbDatabase.create(), path)
     if db is None:
@@ -79,6 +142,7 @@ def main():
     parser.add_argument("--list", help="write the spare list to this file")
     parser.add_argument("--same-as", help="fail unless every spare of this database is unchanged in odb")
     parser.add_argument("--move-spare", action="store_true", help="move one spare by a site before comparing")
+    parser.add_argument("--figures", action="store_true", help="print counts, areas and reach for the run record")
     args = parser.parse_args()
 
     block = read_block(args.odb)
@@ -87,6 +151,8 @@ def main():
         print(f"FAIL no spare cell in {args.odb}")
         return 1
     print(f"{len(rows)} spare cells in {args.odb}")
+    if args.figures:
+        print_figures(block)
     if args.list:
         with open(args.list, "w") as out:
             out.write(HEADER + "\n" + "\n".join(rows) + "\n")

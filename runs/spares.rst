@@ -1,0 +1,108 @@
+Spare cells
+===========
+
+Release 1.3 adds 40 clusters of spare cells to the base layers, so that a later functional fix can be wired in
+metal alone. The plan, its mix, grid and size, and the three cases that set them are in the implementation plan
+(Floorplan, Spare cells). The RTL, the outline and every other target stay as in release 1.2, which is the
+baseline here.
+
+Netlist checks on a trial copy
+------------------------------
+
+Before the full run, sign-off's netlist checks were tried on a copy of the release 1.2 signed database with the
+clusters added in free sites. ``make spare-trial`` removes the fill, places the 640 spares of ``flow/spares.tcl``
+with every other cell held, legalizes the spares alone, hangs each spare flop on the clock of the flops around it,
+and stitches it into a chain behind the nearest flop on that clock (``scripts/spare_trial.tcl``). The copy was
+then judged with::
+
+    signoff run signoff/malchin_kct.toml -D variant=spare_trial \
+      --only structure,equiv,rtl,crossings,constrained,clocks -j 4 -v
+
+with no configuration entry for the spares. The copy was made on 2026-12-24 from the release run's signed database
+(40 clusters, 640 cells, 73 spare flops on ``clk`` and 7 on ``reg_clk``, all 80 stitched). Sign-off printed::
+
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  crossings    2 of 2 items passed, 106 s
+    PASS  constrained  19 of 19 items passed, 275 s
+    FAIL  clocks       12 of 16 items passed, 275 s
+            fail tree/func: clk: drives 73 registers with no tree between; reg_clk: drives 7 registers with no tree between
+            fail slew/func/TT: 75.321 ps (at most 60), spare_7_4_SDFHx1_1/CLK; 73 of 7235 pins over
+            fail tree/shift: clk: drives 73 registers with no tree between; reg_clk: drives 7 registers with no tree between
+            fail slew/shift/TT: 75.321 ps (at most 60), spare_7_4_SDFHx1_1/CLK; 73 of 7235 pins over
+    PASS  rtl          7 of 7 items passed, 393 s
+            note: not a full proof: 3 of 22363 compare points rest on 20000 random cycles (u_kf_predict.product_p[73], u_link_acc.rpt_var[31], u_link_acc.var_sum[31])
+
+The port skew items of the clocks check passed, and structure listed only the release's own latches, constant
+outputs and unread inputs.
+
+The checks that read the netlist take the spares as they are: the flops with ``D`` tied low, the gates with tied
+inputs and open outputs, and the tie cells. So the spares are added in the layout by a flow script and need no
+entry in the configuration, and the RTL stays frozen. The clocks check fails on the copy only because the trial hangs
+the spare flops on the clock port nets, with no tree between, where the flow hangs them on the tree.
+
+A first copy moved every load of the preceding flop's ``QN`` onto the spare, the flop's functional loads
+included, and equiv and rtl then failed on 1,639 and 1,996 registers, as they must. The copy was rebuilt with only
+the chain successor moved.
+
+Entry stage
+-----------
+
+The stage at which the spares enter was chosen from a trial on release 1.2's synthesis and floorplan with four
+threads, one run with the clusters placed after global placement and one with them placed in the floorplan, where
+global placement flows round them. Both ran through the tree step and a global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (eight threads)
+     - After global placement
+     - In the floorplan
+   * - setup WNS at SS after placement, on estimates (``3_place_report``)
+     - +6.1 ps
+     - +7.4 ps
+     - -24.8 ps
+   * - trial global route at placement, overflow and wire
+     - 0, 311,761 um
+     - 0, 313,779 um
+     - 0, 313,516 um
+   * - endpoints failing hold before repair at the tree step
+     - 1,037
+     - 1,175
+     - 1,352
+   * - hold buffers at the tree step
+     - 1,625
+     - 1,882
+     - 2,240
+   * - setup and hold WNS after the tree
+     - +5.3 ps, +0.5 ps
+     - +5.6 ps, +1.1 ps
+     - +4.9 ps, +0.1 ps
+
+The release 1.2 figures are those of its release run at the same stages, with eight threads, and the baseline's
+placement report was run on its placed database. The trials stopped after the tree step.
+
+Placed after global placement, the clusters sit in the global placement of the design without spares, and
+detailed placement moves the cells under them a short way (total displacement 12,474 um against 12,295 um, legalized
+wire 208,567 um against 207,602 um). Placed in the floorplan they change the global placement, which came out
+31 ps worse in setup at placement and needed 358 more hold buffers at the tree. The flow places them after global
+placement.
+
+In both trials the spare flops were sinks of the tree builder. The design review of the spares (design review,
+spare cells, row 2) traced most of the 257 added hold buffers of the first trial to the tree: the 71 spare flops on
+``clk`` grew the ungated tree from 165 to 236 registers with 17 leaf buffers, the macro clock branches of banks 0
+and 2 moved onto nets without delay stages, and their leads at FF fell from about +25 ps to -7.0 and +1.5 ps, so
+hold repair put 164 and 60 buffers on their inputs, where release 1.2 had none. Only 19 of the added buffers were on
+scan hops into or out of spare flops. The flow now takes the spare flop clock pins off before the tree is built and
+hangs each on the ungated leaf net of its clock with the nearest clock pin once the tree stands.
+
+Full run
+--------
+
+CANDIDATE
+
+Not run or not checked
+----------------------
+
+OPEN

@@ -126,12 +126,15 @@ SDC for each mode and corner, the chain definitions, netlist, SPEF and GDS in `b
 a session of one corner) and reads them back (`scripts/check_views.sh`), runs `signoff run
 signoff/malchin_kct.toml` whole, and then the project's own checks: elaboration over the legal `TAPS`, the 28-tap
 workload, the four-state check, the scan shift simulation on the signed netlist, the views' negative cases
-(`tests/views/run.sh`), the Vt share, the outline and the floorplan check on the signed database. It takes 2.5 to
-5.5 hours on 8 threads, most of it in the two detailed routes.
+(`tests/views/run.sh`), the Vt share, the outline and the floorplan check on the signed database, the hold margin
+at 6 ps at SS, TT and FF in both modes (`make hold-margin`), and a comparison of every spare cell of the signed
+database with the routed database before the ECO (`scripts/write_spares.py --same-as`). It takes 2.5 to 5.5 hours on
+8 threads, most of it in the two detailed routes.
 
 `scripts/hold_margin.tcl` counts the endpoints whose hold slack lies under a bound at one corner and in one mode
 on the signed database, and splits each into clock skew and data path (its header gives the variables). It is a
-report and judges nothing. Release 1.2's target is 0 endpoints under 6 ps at SS, TT and FF in both modes:
+report. `make hold-margin` runs it at the six corners and modes and fails unless each count is 0 at 6 ps. One
+corner by hand:
 
     HOLD_MARGIN_ODB=build/flow/results/asap7/malchin_kct/eco/6_final.odb \
       HOLD_MARGIN_SPEF=build/flow/results/asap7/malchin_kct/eco/6_final.spef \
@@ -146,6 +149,13 @@ report and judges nothing. Release 1.2's target is 0 endpoints under 6 ps at SS,
 
 It runs three sta sessions of 4 threads in turn and writes `FF.summary.txt` in the output folder
 (`runs/flat_hold.rst`). It is a report and judges nothing.
+
+The spare cells are listed from a database, with their counts, area and reach, by
+
+    openroad -no_splash -python -exit scripts/write_spares.py DB.odb [--list FILE] [--figures] [--same-as START.odb]
+
+and `make spare-trial` adds the spare clusters to a copy of the signed database in free sites, as the flow variant
+`spare_trial`, for trying sign-off's netlist checks on them (`runs/spares.rst`).
 
 `make images` and `make images-final` save the placed and signed pictures (they need `xvfb-run`). Test vectors
 are regenerated with `python3 model/gen_cases.py`. `tests/formal/mutant30/run.sh` runs the proof of mutant 30
