@@ -97,7 +97,7 @@ def print_figures(block):
         if not inst.getMaster().getName().startswith("SDF"):
             continue
         x, y = inst.getLocation()
-        clock = clock_root_through_gates(inst.findITerm("CLK").getNet())
+        clock = clock_root(inst.findITerm("CLK").getNet())
         if inst.getName().startswith("spare_"):
             spares.setdefault(clock, []).append((x / dbu, y / dbu))
         else:
@@ -108,24 +108,6 @@ def print_figures(block):
         print(f"{clock}: {len(spares.get(clock, []))} spare flops, {len(distances)} flops, nearest spare flop on "
               f"the same clock at most {max(distances):.1f} um away (Manhattan), {sum(d > 20 for d in distances)} "
               f"flops over 20 um")
-
-
-def clock_root_through_gates(net):
-    for _ in range(64):
-        if net is None:
-            return "none"
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "INPUT":
-                return bterm.getName()
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1:
-            return "none"
-        inst = drivers[0].getInst()
-        pin = "CLK" if inst.getMaster().getName().startswith("ICG") else "A"
-        if not inst.getMaster().getName().startswith(("ICG", "BUF", "HB")):
-            return "none"
-        net = inst.findITerm(pin).getNet()
-    return "none"
 
 
 def read_block(path):
