@@ -623,9 +623,9 @@ the cells around it, as the second case shows.
 
 The grid is derived by the flow script from the rows and the macros, so one script serves any legal ``TAPS``. It
 takes the box of the standard-cell rows (164.592 x 87.21 um at 32 taps, since no row enters the macro band) and
-chooses the fewest columns and rows of clusters whose cells have a half diagonal of at most ``SPARE_REACH`` (14 um).
+chooses the fewest columns and rows of clusters whose tiles have a half diagonal of at most ``SPARE_REACH`` (14 um).
 That gives 8 x 5 clusters at a pitch of 20.57 x 17.44 um and a largest distance of 13.5 um from a row point to a
-cluster centre, within the 15 um aimed for. A cluster that would overlap a keep-out is moved the shortest way out of
+cluster centre at the grid points (13.6 um once the clusters are placed), within the 15 um aimed for. A cluster that would overlap a keep-out is moved the shortest way out of
 it. The keep-outs are the port zones of ``SPARE_PORT_ZONE`` (5 um) along the west, south and east edges, where the
 port buffers and port registers stand, and the mouth of each macro channel, the channel widened by the macro halo on
 each side and 10 um deep (``SPARE_MOUTH_DEPTH``), where the access registers and their hold buffers stand. At 32 taps

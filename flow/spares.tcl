@@ -384,8 +384,9 @@ proc connect_spare_clocks { } {
 }
 
 # Spare flop clock pins are taken off before the tree is built, so that the tree and the macro branches come out
-# as for the logic alone, and each is hung afterwards on the ungated leaf net of its clock with the clock pin
-# nearest to it.
+# as for the logic alone. Afterwards the spare flops of a cluster on one clock are driven by a buffer that stands at
+# the ungated clock pin of that clock nearest to the cluster and taps its net, so that the tree net takes one
+# buffer input and not a wire of up to 45 um.
 proc take_spare_clocks { } {
   set ports {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -419,26 +420,37 @@ proc hang_spare_clocks { ports } {
     }
   }
 
-  set longest 0
+  # spare flops by cluster and clock
+  set groups [dict create]
   foreach {name port} $ports {
-    set spare [$block findInst $name]
-    lassign [$spare getLocation] sx sy
+    regexp {^(spare_[0-9]+_[0-9]+)_} $name -> prefix
+    dict lappend groups [list $prefix $port] [$block findInst $name]
+  }
+
+  set longest 0
+  dict for {key spares} $groups {
+    lassign $key prefix port
+    lassign [[lindex $spares 0] getLocation] sx sy
     set nearest {}
     set nearest_distance 1e18
     foreach sink [dict get $sinks $port] {
       lassign $sink x y net
       set distance [expr { abs($x - $sx) + abs($y - $sy) }]
       if { $distance < $nearest_distance } {
-        set nearest $net
+        set nearest $sink
         set nearest_distance $distance
       }
     }
     if { $nearest == {} } {
-      utl::error FLW 970 "no ungated $port leaf for $name"
+      utl::error FLW 970 "no ungated $port clock pin for $prefix"
     }
-    [$spare findITerm CLK] connect $nearest
+    lassign $nearest x y net
+    set buffer [add_buffer clock_${prefix}_$port $net [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    foreach spare $spares {
+      [$spare findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    }
     set longest [expr { max($longest, $nearest_distance) }]
   }
-  utl::info FLW 971 [format "%d spare flops hung on the nearest ungated leaf, at most %.1f um from its nearest clock pin" \
-    [expr { [llength $ports] / 2 }] [ord::dbu_to_microns $longest]]
+  utl::info FLW 971 [format "%d spare flops on %d clock buffers, each at the nearest ungated clock pin, at most %.1f um from its cluster" \
+    [expr { [llength $ports] / 2 }] [dict size $groups] [ord::dbu_to_microns $longest]]
 }
