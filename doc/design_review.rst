@@ -166,9 +166,9 @@ in read-only timing sessions. The fixes are in the plan (Floorplan, Spare cells)
        on the inputs of banks 0 and 2 (none before) at their channel mouths, most of the rise from 1,625 to 1,882
        hold buffers. A spare flop is therefore not a sink of the tree of the logic around it, which is gated.
      - moderate
-     - The spare flops' clock pins are taken off before the tree, as the macro clock pins are, and each is joined
-       after the tree, ahead of the macro branches, to the ungated leaf net of its clock with the nearest clock
-       pin. Choosing each branch on its FF lead as well was not taken up.
+     - The spare flops' clock pins are taken off before the tree, as the macro clock pins are. After the tree,
+       ahead of the macro branches, the spare flops of a cluster on one clock are driven by a buffer that stands at
+       the nearest ungated clock pin and taps its net. Choosing each branch on its FF lead as well was not taken up.
      - tree stage of the next run against release 1.2 in ``runs/spares.rst`` (leads at SS and FF, hold buffers at
        each bank's inputs)
    * - 3

@@ -648,8 +648,9 @@ Each spare flop is a sink of the tree of the logic around it, so that a later ch
 is that of most flops within ``SPARE_CLOCK_RADIUS`` (10 um) of its cluster once they are placed, ``clk`` over most
 of the core and ``reg_clk`` beside the register words and the AXI registers. Where the other clock has at least a
 fifth of those flops, the cluster's second flop takes it, so that a change there finds a flop on either clock. The
-flop clock pins are taken off before the tree is built and each is hung afterwards on the ungated leaf net of its
-clock with the nearest clock pin, ahead of the macro clock branches. With the spares as sinks of the tree builder,
+flop clock pins are taken off before the tree is built. Afterwards, ahead of the macro clock branches, the spare
+flops of a cluster on one clock are driven by a ``BUFx4`` that stands at the ungated clock pin of that clock nearest
+to the cluster and taps its net, so that the tree takes one buffer input where the spare wire runs up to 45 um. With the spares as sinks of the tree builder,
 the ungated ``clk`` tree grew from 165 to 236 registers and 17 leaf buffers, the branches of banks 0 and 2 lost
 their delay stages and 224 more hold buffers went onto their inputs (design review, spare cells, row 2).
 

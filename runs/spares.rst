@@ -94,8 +94,15 @@ spare cells, row 2) traced most of the 257 added hold buffers of the first trial
 ``clk`` grew the ungated tree from 165 to 236 registers with 17 leaf buffers, the macro clock branches of banks 0
 and 2 moved onto nets without delay stages, and their leads at FF fell from about +25 ps to -7.0 and +1.5 ps, so
 hold repair put 164 and 60 buffers on their inputs, where release 1.2 had none. Only 19 of the added buffers were on
-scan hops into or out of spare flops. The flow now takes the spare flop clock pins off before the tree is built and
-hangs each on the ungated leaf net of its clock with the nearest clock pin once the tree stands.
+scan hops into or out of spare flops. The flow now takes the spare flop clock pins off before the tree is built.
+
+The candidate run first hung each spare flop straight on the ungated tree net with the clock pin nearest to it. The
+macro branches then came out as in release 1.2 (banks 0 to 2 on one net with four delay stages), but the wires of
+up to 45 um on those nets made the ``clk`` crossing registers 20 ps later (352.6 ps against 332.3 ps), ``reg_clk``
+stayed 8.7 ps early after its five stages, and hold repair after the tree inserted 2,818 buffers. That run was
+stopped after the tree. The flow now drives the spare flops of a cluster on one clock through a ``BUFx4`` that
+stands at the nearest ungated clock pin and taps its net, 48 buffers in all (``clock_spare_*``), so that a tree net
+takes one buffer input. The candidate was resumed from its placed database with that change.
 
 Full run
 --------
