@@ -97,8 +97,10 @@ south-west and holds two ``SDFHx1`` flops, two ``INVx2``, an ``INVx4``, a ``BUFx
 two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an ``AO22x1`` and the ``TIELOx1`` that holds every
 spare input low, all LVT. The gates' outputs are open. A spare flop's ``D`` is tied low, its ``SE`` is on the scan
 enable, and it is an element of a scan chain in the chain definitions, so a change that uses it rewires ``D`` and
-adds loads to ``QN`` while the chain stays whole. The spares are FIXED, and the gates and tie cells are marked
-dont_touch in the database.
+adds loads to ``QN`` while the chain stays whole. The spare flops of a cluster on one clock share a ``BUFx4``
+(``clock_spare_CLUSTER_CLOCK``) that taps the block's tree at the ungated clock pin nearest to the cluster, so a spare
+flop that comes into use is clocked without a change to the tree. The spares are FIXED, and the gates and tie cells
+are marked dont_touch in the database.
 
 Pins
 ----

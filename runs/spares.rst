@@ -104,6 +104,34 @@ stopped after the tree. The flow now drives the spare flops of a cluster on one 
 stands at the nearest ungated clock pin and taps its net, 48 buffers in all (``clock_spare_*``), so that a tree net
 takes one buffer input. The candidate was resumed from its placed database with that change.
 
+Own checks
+----------
+
+Three checks of the project cover the spares, and each was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes on
+     - Bad input and its failure
+   * - floorplan check, spare grid (``scripts/check_floorplan.py``), in CI and in ``make signoff``
+     - the placed database of CI's flow step on a fresh clone of 50136ec: ``40 spare clusters, 640 spare cells``,
+       ``largest distance from a row point to a spare cluster 13.61 um, at (22.782, 89.370) in row ROW_322``
+     - ``--drop-spare`` in ``make check-floorplan-fails`` (CI): ``FAIL spare cluster spare_0_0 has 0 of
+       AO22x1_ASAP7_75t_L, expected 1`` and ``FAIL 1 spare cells in the west port zone, such as
+       spare_0_1_AO22x1_0``; on release 1.2's signed database ``FAIL no spare cluster in the design``
+   * - spares unchanged by the ECO (``scripts/write_spares.py --same-as``), in ``make signoff``
+     - the spare trial copy against itself: ``all 640 spares unchanged``
+     - ``--move-spare`` moves one spare by a site: ``spare check failed: 1 of 640 spares changed``
+   * - hold margin at 6 ps (``make hold-margin``), in ``make signoff``
+     - release 1.2's signed database: ``endpoints under 6 ps: 0`` at the six corners and modes, exit 0
+     - the same database at a 10 ps bound: ``endpoints under 10 ps: 34`` in the functional mode at FF,
+       ``hold margin: func FF has endpoints under 10 ps, or no report``, exit 2
+
+CI (``.ci/run`` with an empty ``HOME`` on a fresh clone of 50136ec) passed 16 of 16 steps in 1,437 s, the flow
+through placement taking 1,056 s of it while the candidate routed beside it.
+
 Full run
 --------
 
