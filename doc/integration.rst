@@ -89,7 +89,7 @@ The base layers hold 40 clusters of spare cells over the standard-cell rows, so 
 be made in the metal layers alone. The spare list is the input of such a change. It has a comment line and a
 header line, then one line for each cell, as in::
 
-    spare_3_1_NAND2x1_0,NAND2x1_ASAP7_75t_L,85.050,27.810,MX,-
+    spare_0_0_SDFHx1_0,SDFHx1_ASAP7_75t_L,11.394,10.260,R0,reg_clk
 
 The columns are the instance, the master, the placement origin in um, the orientation, and for a flop the clock port
 whose tree clocks it (``clk`` or ``reg_clk``, ``-`` for a gate). A cluster is named ``spare_COLUMN_ROW`` from the
