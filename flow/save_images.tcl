@@ -24,4 +24,17 @@ save_image -area $area -width $width ${prefix}_cells.png
 # placement density
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 save_image -area $area -width $width ${prefix}_density.png
+
+# spare clusters and their clock buffers over the cells
+gui::set_display_controls "Heat Maps/Placement Density" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Detailed view" visible false
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] || [string match clock_spare_* [$inst getName]] } {
+    gui::highlight_inst [$inst getName] 0
+  }
+}
+save_image -area $area -width $width ${prefix}_spares.png
 exit

@@ -76,10 +76,12 @@ sources.VSS = [
 ]
 
 # The ECO repairs timing on the routed database by sizing and buffering, and leaves the spare cells as placed.
+# Legalization moves three of the seven cells that its setup repair resizes.
 [frozen]
 start = "build/flow/results/asap7/malchin_kct/base/5_2_route_drt.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO stage changes only sizes and buffers on the routed database, and places its new cells in free sites"
+except = ["_49148_", "_49176_", "_49195_"]
+reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the three cells excepted were resized by its setup repair and moved by up to 0.54 um in legalization"
 
 # hand-off views, written by make views from the signed database
 [[rebuilt]]
