@@ -116,6 +116,9 @@ export ECO_HOLD_SLACK_MARGIN = 10
 # ps the ECO adds to the hold uncertainty from clk to reg_clk, the largest loss of that class in flat timing
 export ECO_CLK_TO_REG_CLK_HOLD_MARGIN = 30
 export SETUP_SLACK_MARGIN = 5
+# The ECO's sizing brought the bank 6 write-data paths from -2.0 to +5.1 ps on its parasitics, and they signed at
+# -0.3 ps after its route (release 1.3 candidate), so the ECO sizes to a margin of its own.
+export ECO_SETUP_SLACK_MARGIN = 15
 # percent; one signal pin was 5% over its slew limit once extracted
 export SLEW_MARGIN = 10
 

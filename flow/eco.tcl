@@ -138,7 +138,9 @@ utl::info FLW 953 [format "crossing registers, reg_clk mean less clk mean: fast 
 
 # timing repair on extracted parasitics
 # The router holds only partial routes of a loaded routed database, on which rebuffering fails (RSZ-0074), so
-# setup is repaired by sizing and pin swaps alone.
+# setup is repaired by sizing and pin swaps alone, to the ECO's own margin, because the route that follows takes
+# back part of what the sizing gains.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 repair_timing_helper -setup -sequence sizedown,sizeup,swap
 # hold to the ECO's own margin, which allows for the route that follows and for flat timing in a chip
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
