@@ -169,8 +169,8 @@ in read-only timing sessions. The fixes are in the plan (Floorplan, Spare cells)
      - The spare flops' clock pins are taken off before the tree, as the macro clock pins are. After the tree,
        ahead of the macro branches, the spare flops of a cluster on one clock are driven by a buffer that stands at
        the nearest ungated clock pin and taps its net. Choosing each branch on its FF lead as well was not taken up.
-     - tree stage of the next run against release 1.2 in ``runs/spares.rst`` (leads at SS and FF, hold buffers at
-       each bank's inputs)
+     - tree step of the candidate run in ``runs/spares.rst``: banks 0 to 2 on one net with four delay stages as in
+       release 1.2, and no hold buffer at the inputs of banks 0 and 2
    * - 3
      - The first case takes three NOR2 for the sticky bit from the cluster beside the counters, and the plan allows
        up to three gates of one kind from one cluster, but a cluster holds two ``NOR2x1``. In the stage trial the

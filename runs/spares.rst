@@ -135,9 +135,51 @@ through placement taking 1,056 s of it while the candidate routed beside it.
 Full run
 --------
 
-CANDIDATE
+The candidate run is ``make signoff`` on a fresh clone of 3ffd1b7 with an empty ``build`` on 8 threads, started at
+04:07 UTC on 2026-12-24. It was stopped after the tree step (2,818 hold buffers, above) and resumed at 04:37 from
+its placed database at 2123e2d, whose change touches only the tree step, and then ran through the route, the ECO,
+the views and sign-off.
+
+Its first ECO signed with one setup miss at SS. Before the ECO the routed database read -2.04 ps of setup and
+-45.30 ps of hold on extracted parasitics. The ECO's sizing (7 cells resized) brought the worst setup endpoints,
+the bank 6 write-data registers, from -2.04 to +5.05 ps on its parasitics, and its hold repair added 464 cells.
+After its route sign-off read::
+
+    FAIL  slack        35 of 36 items passed, 214 s
+            fail setup/func/SS: -0.000283 ns (at least 0), u_tap_store.class_step[0]$_SDFFE_PP0P_/QN to u_tap_store.gen_bank[6].wd[53]$_DFF_P_/D; 1 of 15101 endpoints miss, by 0.000283 ns in all
+
+The next four paths, all from ``class_step[0]``, had +3.2 to +11.0 ps. The launch register hangs behind the six
+delay buffers that the tree builder put ahead of the ungated register tree, so its clock arrives 51 ps after that of
+the capture registers behind the bank 6 access clock gate. Every other check that ran before the run was stopped
+passed, ``clocks``, ``equiv``, ``lvs``, ``routing`` and ``power`` among them, and ``frozen`` failed only on three
+cells that the sizing moved (below). The ECO now sizes setup to a margin of its own, ``ECO_SETUP_SLACK_MARGIN``
+(15 ps, 51d84f2), and was run again on the same routed database.
+
+At the tree step the tree builder saw the same sinks as in release 1.2 (``clk_regs`` with 165), banks 0 to 2 took
+their branch from one net with four delay stages as in release 1.2, and hold repair put no buffer on the inputs of
+banks 0 and 2. It still inserted 1,914 hold buffers against 1,625, from 1,254 endpoints against 1,037. Classed by
+the registers that each buffer reaches within four gates, 642 lead to ``u_cfg_active`` against 473, 134 to a scan
+input against 91, 358 to the tap store against 363, and 780 elsewhere against 698. The ``u_cfg_active`` registers
+capture the ``reg_clk`` to ``clk`` crossings, and the stage loop of the tree step left ``reg_clk`` 3.2 ps after
+``clk`` at the crossing registers (343.4 against 340.2 ps), where release 1.2 left it 10.7 ps after, because it stops
+within half a stage of its target. The 48 spare clock buffers load the ungated tree nets by one input each.
+
+SECOND_ECO
 
 Not run or not checked
 ----------------------
 
-OPEN
+- The release run (``make signoff`` on a fresh clone with an empty ``build`` at the commit that holds these views
+  and this record) and ``signoff run ... --release`` on its database have not been run. Release 1.3 is not
+  released, and the README keeps release 1.2's targets table.
+- The candidate is not one clean run. It was stopped after the tree step and resumed from its placed database with
+  the tree change, and its ECO was run twice on the same routed database, the second time after 51d84f2. The views
+  and the record come from the second ECO.
+- The floorplan check bounds the reach from a row to a cluster, not the reach from a flop to a spare flop on its
+  own clock. On the candidate's signed database that reach is at most 18.6 um for ``clk`` and 35.9 um for
+  ``reg_clk``, where 12 of 842 flops lie more than 20 um from a ``reg_clk`` spare flop.
+- Rows 1, 3, 4 and 6 of the spare review are rules for the author of a later fix, which no test of this release
+  can show.
+- The ``[frozen]`` table excepts three cells by name. A run whose ECO resizes and moves other cells fails it until
+  the list is brought up to date.
+- The flat timing of ``scripts/flat_hold.tcl`` was not run on the candidate.

@@ -21,6 +21,9 @@ A clone of the landed branch carries no tags, so each release is named by its co
 | 1.1 | 383f74b | `v1.1` | scan chains re-ordered by clock leaf, half the hold buffers | the re-order run (fresh clone of 8bf0ed6) with `--release` at 383f74b; the rebuild run from a fresh clone of d473245, SIGNOFF PASS (`runs/scan_reorder.rst`) |
 | 1.2 | cd87f05 | `v1.2` | hold margin for flat timing: the ECO keeps `reg_clk` at or after `clk` at FF, repairs hold to 10 ps and allows 30 ps more on the `clk` to `reg_clk` crossings | the release run, `make signoff` from a fresh clone of 6fe644a, SIGNOFF PASS, with `--release` at cd87f05 (`runs/hold_margin.rst`) |
 
+Release 1.3 adds spare cells to the base layers and is not yet released. Its plan is in the implementation plan
+(Floorplan, Spare cells), its trials and candidate run in `runs/spares.rst`, and its status below.
+
 A release is built again by `make signoff` on a clone at its commit. A whole run has taken from 2 h 24 min to
 5 h 31 min on 8 threads, depending on the machine.
 
@@ -71,6 +74,20 @@ stopped on DRT-1231, and the `VSS` drop of 2.90% lies within 0.1 point of its li
 of `reg_clk` and `clk` to the block's pins together as the integration notes require. With `reg_clk` taken straight
 from a divider's output while `clk` comes from the root, the divider's clock to output (42 ps at FF) makes the
 `clk` to `reg_clk` crossings miss hold by up to 11.6 ps at FF in that top.
+
+## Release 1.3: spare cells
+
+![Spare clusters](runs/spares.png)
+
+The base layers hold 40 clusters of spare cells on a grid of 8 x 5 over the standard-cell rows (highlighted above,
+with the clock buffers of the spare flops), so that a later functional fix can be wired in metal alone. A cluster
+holds two scan flops, 13 gates and a tie cell (`SDFHx1`, two `INVx2`, `INVx4`, `BUFx2`, `BUFx4`, two `NAND2x1`,
+two `NOR2x1`, `AOI21x1`, `OAI21x1`, `XOR2x1`, `AO22x1` and `TIELOx1`, all LVT). The flow places them FIXED after
+global placement, outside the port zones and the macro channel mouths, and keeps the gates from repair. Each spare
+flop is clocked by the tree of the flops around it and is an element of a scan chain. `make views` lists every
+spare (`views/malchin_kct_spares.csv`). The RTL and the outline are unchanged.
+
+RELEASE13_STATUS
 
 ## RTL freeze
 
