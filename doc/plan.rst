@@ -853,6 +853,10 @@ that times it flat. Its route lowered the repaired endpoints' slack by up to 2.1
    * - ``ECO_HOLD_SLACK_MARGIN``
      - 10 ps
      - 6 ps at sign-off plus the route's 2.1 ps, rounded up; 478 ECO hold buffers in the release run
+   * - ``ECO_SETUP_SLACK_MARGIN``
+     - 15 ps
+     - the sizing of the release 1.3 candidate's first ECO reached +5.1 ps on the ECO's parasitics, and the path
+       signed at -0.3 ps at SS after the ECO's route
    * - ``ECO_CLK_TO_REG_CLK_HOLD_MARGIN``
      - 30 ps
      - the largest flat loss of the ``clk`` to ``reg_clk`` crossings (SS), added to their hold uncertainty in the

@@ -76,12 +76,13 @@ sources.VSS = [
 ]
 
 # The ECO repairs timing on the routed database by sizing and buffering, and leaves the spare cells as placed.
-# Legalization moves three of the seven cells that its setup repair resizes.
+# Legalization moves 14 cells round the 26 that its setup repair resizes.
 [frozen]
 start = "build/flow/results/asap7/malchin_kct/base/5_2_route_drt.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
-except = ["_49148_", "_49176_", "_49195_"]
-reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the three cells excepted were resized by its setup repair and moved by up to 0.54 um in legalization"
+except = ["_40846_", "_48500_", "_49107_", "_49148_", "_49176_", "_49195_", "_49236_", "_49956_", "_51216_", "_63754_",
+  "place5397", "place5583", "u_tap_store.class_step[0]$_SDFFE_PP0P_", "u_tap_store.gen_bank[2].ce$_SDFF_PP0_"]
+reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the cells excepted were resized by its setup repair or moved by up to 0.54 um in its legalization"
 
 # hand-off views, written by make views from the signed database
 [[rebuilt]]
