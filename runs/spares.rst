@@ -164,7 +164,14 @@ capture the ``reg_clk`` to ``clk`` crossings, and the stage loop of the tree ste
 ``clk`` at the crossing registers (343.4 against 340.2 ps), where release 1.2 left it 10.7 ps after, because it stops
 within half a stage of its target. The 48 spare clock buffers load the ungated tree nets by one input each.
 
-SECOND_ECO
+The second ECO sized 31 cells to +16.6 ps of setup on its parasitics (26 stay resized after hold repair), added 463
+cells, and routed with no violation. Its hold repair again stopped on ``scan_in[3]`` to the ``reg_clk`` register
+``u_tap_store.start_quarter[1]`` at -9.0 ps against the session's 38 ps of ``clk`` to ``reg_clk`` hold uncertainty,
+a port path that the specification's 8 ps leaves about 21 ps over. ``make views-only`` rebuilt the views, and
+``scripts/check_views.sh`` passed 22 of 22. The ``[frozen]`` check on it passes with 463 cells added, 26 resized,
+14 moved (excepted by name) and none removed, and 21,706 nets rerouted. ``signoff run ... --record`` on this
+database was started at f450f4f and had not ended when this record was written, so no sign-off verdict, timing,
+drop or power figure of the second ECO is given here.
 
 Not run or not checked
 ----------------------
