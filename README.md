@@ -90,7 +90,7 @@ spare (`views/malchin_kct_spares.csv`). The RTL and the outline are unchanged.
 Status: the candidate run (`runs/spares.rst`) placed and routed the spares with no overflow and no routing
 violation, and its first ECO signed every check that ran except setup at SS, missed by 0.3 ps on one path. The ECO
 now sizes to its own 15 ps setup margin, and the views of its second ECO are committed (f450f4f). The ECO leaves
-every spare as placed (`scripts/write_spares.py --same-as` on the first ECO: all 640 unchanged), and `[frozen]`
+every spare as placed (`scripts/write_spares.py --same-as` on the second ECO: all 640 unchanged; the floorplan check passes on its database), and `[frozen]`
 passes on the second with 463 cells added, 26 resized, 14 moved (excepted by name) and none removed. Sign-off of
 the second ECO, the record, the release run and `--release` are still to run.
 
