@@ -857,6 +857,10 @@ that times it flat. Its route lowered the repaired endpoints' slack by up to 2.1
      - 15 ps
      - the sizing of the release 1.3 candidate's first ECO reached +5.1 ps on the ECO's parasitics, and the path
        signed at -0.3 ps at SS after the ECO's route
+   * - ``ECO_SETUP_ROUNDS``
+     - 3
+     - rounds of setup sizing, each judged on the extraction in a session of its own (``runs/eco.rst``, "Sizes
+       judged on the extraction"); the candidate's second ECO, judged on estimates, signed at -16.1 ps
    * - ``ECO_CLK_TO_REG_CLK_HOLD_MARGIN``
      - 30 ps
      - the largest flat loss of the ``clk`` to ``reg_clk`` crossings (SS), added to their hold uncertainty in the

@@ -119,6 +119,8 @@ export SETUP_SLACK_MARGIN = 5
 # The ECO's sizing brought the bank 6 write-data paths from -2.0 to +5.1 ps on its parasitics, and they signed at
 # -0.3 ps after its route (release 1.3 candidate), so the ECO sizes to a margin of its own.
 export ECO_SETUP_SLACK_MARGIN = 15
+# rounds of setup sizing, each judged again on the extraction (flow/eco_sizing.tcl)
+export ECO_SETUP_ROUNDS = 3
 # percent; one signal pin was 5% over its slew limit once extracted
 export SLEW_MARGIN = 10
 

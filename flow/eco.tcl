@@ -138,10 +138,28 @@ utl::info FLW 953 [format "crossing registers, reg_clk mean less clk mean: fast 
 
 # timing repair on extracted parasitics
 # The router holds only partial routes of a loaded routed database, on which rebuffering fails (RSZ-0074), so
-# setup is repaired by sizing and pin swaps alone, to the ECO's own margin, because the route that follows takes
-# back part of what the sizing gains.
+# setup is repaired by sizing alone, to the ECO's own margin, because the route that follows takes back part of
+# what the sizing gains. Each round's sizes are judged on the extraction in a session of its own
+# (flow/eco_sizing.tcl), cells that lose there get their old master back and stay out of later rounds, and the
+# rounds end once the extraction meets the margin. Pin swaps are left out, since they are not judged so.
+source [file join [file dirname [info script]] eco_sizing.tcl]
+set ::env(ECO_JUDGE_SPEF) $::env(RESULTS_DIR)/5_2_route_drt.spef
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
-repair_timing_helper -setup -sequence sizedown,sizeup,swap
+for { set round 1 } { $round <= $::env(ECO_SETUP_ROUNDS) } { incr round } {
+  set masters [eco_masters $block]
+  repair_timing_helper -setup -sequence sizedown,sizeup
+  lassign [eco_judge $block $masters $round] kept reverted slack
+  estimate_parasitics -placement
+  read_extraction
+  utl::info FLW 961 [format "setup round %d: %d sizes kept and %d taken back, worst %.2f ps on the extraction" \
+    $round $kept $reverted $slack]
+  if { $slack >= $::env(ECO_SETUP_SLACK_MARGIN) || $kept + $reverted == 0 } {
+    break
+  }
+}
+foreach name $::eco_reverted {
+  unset_dont_touch [get_cells [sta_name $name]]
+}
 # hold to the ECO's own margin, which allows for the route that follows and for flat timing in a chip
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
@@ -164,6 +182,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+utl::info FLW 962 [format "worst setup %.2f ps on the extraction of the unchanged nets, before the route" \
+  [lindex [eco_judge $block [eco_masters $block] placed] 2]]
 global_connect
 global_route -end_incremental
 

@@ -6,8 +6,10 @@ estimates. It runs on a copy of the routed database in the flow variant ``eco``.
 a session of their own (``flow/extract.tcl``), because the extractor leaves the database unfit for the router.
 The ECO reads the SPEF for both corners, then the functional SDC, so that the port budgets count from the
 register nearest the mean arrival on the extraction, as sign-off takes them. It takes ``reg_clk`` delay stages
-off where ``reg_clk`` ends up late, repairs setup by sizing and pin swaps (rebuffering fails on a loaded routed
-database with RSZ-0074) and hold with buffers, with margins of 5 ps. New and resized cells are legalized with
+off where ``reg_clk`` ends up late, repairs setup by sizing (rebuffering fails on a loaded routed database with
+RSZ-0074) and hold with buffers, each to a margin of its own (``ECO_SETUP_SLACK_MARGIN``,
+``ECO_HOLD_SLACK_MARGIN``). Since release 1.3 each round of setup sizing is judged on the extraction in a session
+of its own (below), and pin swaps are left out. New and resized cells are legalized with
 every other cell locked and a site of padding. Incremental global routing gives the changed nets new guides, and
 every other net keeps its own. The stock fill and final steps then run in the same variant, and its final
 database is the one that is signed.
@@ -72,3 +74,34 @@ The repair of the first attempt (second pass, ECO of commit 11f2e0d), before its
    * - ``reg_clk`` against ``clk`` at the crossing registers, SS
      - 3.5 ps early
      - no stage removed
+
+Sizes judged on the extraction
+------------------------------
+
+The resizer times each move with placement estimates of the nets that the move touches. The second ECO of the
+release 1.3 candidate (``ECO_SETUP_SLACK_MARGIN`` 15 ps, commit f450f4f) reached +16.6 ps of setup on those
+parasitics, and ``signoff run --record`` on its database read::
+
+    fail setup/func/SS: -0.016092 ns (at least 0), u_kf_gain.sum_index[2]$_SDFF_PP0_/QN to u_kf_gain.seed_t[6]$_DFF_P_/D; 7 of 15101 endpoints miss, by 0.064071 ns in all
+
+On that path the ECO had made ``_47007_`` an ``AND3x4`` (from ``AND3x1``) and swapped its inputs, so that the
+launch register's buffered net (``net6784``, 84 loads, driven by ``place6785``) reached pin C. Once extracted, that
+net brings a 256 ps slew and 85 ps of wire delay to the pin, and the cell took 82 ps against 46 ps before. In a
+session of its own (OpenROAD, the slow libraries, the routed database before the ECO, its SPEF and the functional
+SDC), the size alone took the path from +11.38 to -15.65 ps.
+
+A resized cell keeps its wires, so the extraction can time it. The ECO now writes its database after each round of
+sizing, and ``flow/eco_judge.tcl`` reads it with the SPEF and the SDC in a session of its own, as sign-off does:
+each resized cell is timed with its old master and its new one, by the worst slack through the cell and through
+the drivers of its inputs, and keeps the better (the old one on a tie). Cells that lose get their old master back
+and are kept from later rounds (``ECO_SETUP_ROUNDS``, 3), and the rounds end once the extraction meets the margin.
+The judgement runs outside the ECO session so that it reads the database as sign-off does, with one corner and
+no estimator. A trial of it inside the session gave the same figures for the six cells below, but a repair after
+``replace_cell`` there stopped with EST-0104 (inconsistent parasitics state) until the estimates and the SPEF were
+read again. ``report_worst_slack`` in the judging session read -880 ps after ``replace_cell``
+where no path end had less than +16.6 ps, so the judged slack is taken from the path ends.
+
+On the same routed database the first round resized 38 cells, and the judgement took six back: ``_40857_``
+(``OR2x2`` in SLVT, 47.0 ps through it against 35.2 ps in LVT), ``_47007_`` (23.2 ps as ``AND3x1`` against 22.6 ps
+as ``AND3x4``), ``_47620_``, ``_47627_``, ``_49225_`` and ``place5583``. The extraction then read +16.60 ps at the
+bank 5 access clock gate, and the same after hold repair (467 buffers), before the route.

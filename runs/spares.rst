@@ -170,8 +170,15 @@ cells, and routed with no violation. Its hold repair again stopped on ``scan_in[
 a port path that the specification's 8 ps leaves about 21 ps over. ``make views-only`` rebuilt the views, and
 ``scripts/check_views.sh`` passed 22 of 22. The ``[frozen]`` check on it passes with 463 cells added, 26 resized,
 14 moved (excepted by name) and none removed, and 21,706 nets rerouted. ``signoff run ... --record`` on this
-database was started at f450f4f and had not ended when this record was written, so no sign-off verdict, timing,
-drop or power figure of the second ECO is given here.
+database at f450f4f read SIGNOFF FAIL, with 29 checks passed and only ``slack`` failed::
+
+    fail setup/func/SS: -0.016092 ns (at least 0), u_kf_gain.sum_index[2]$_SDFF_PP0_/QN to u_kf_gain.seed_t[6]$_DFF_P_/D; 7 of 15101 endpoints miss, by 0.064071 ns in all
+
+Its other figures: hold +8.2 ps at its worst corner, cell area 7,170 um2, wire 280,860 um, power 46.467 mW. The
+ECO had made ``_47007_`` on that path an ``AND3x4`` and swapped its inputs on placement estimates of the nets
+around it, and the extraction of the routed database shows the size alone costing 27 ps (``runs/eco.rst``, "Sizes
+judged on the extraction"). The ECO now judges its sizes on the extraction and makes no pin swap. This record was
+not committed as ``runs/signoff.csv``, since the database failed.
 
 Not run or not checked
 ----------------------

@@ -88,11 +88,13 @@ flop is clocked by the tree of the flops around it and is an element of a scan c
 spare (`views/malchin_kct_spares.csv`). The RTL and the outline are unchanged.
 
 Status: the candidate run (`runs/spares.rst`) placed and routed the spares with no overflow and no routing
-violation, and its first ECO signed every check that ran except setup at SS, missed by 0.3 ps on one path. The ECO
-now sizes to its own 15 ps setup margin, and the views of its second ECO are committed (f450f4f). The ECO leaves
-every spare as placed (`scripts/write_spares.py --same-as` on the second ECO: all 640 unchanged; the floorplan check passes on its database), and `[frozen]`
-passes on the second with 463 cells added, 26 resized, 14 moved (excepted by name) and none removed. Sign-off of
-the second ECO, the record, the release run and `--release` are still to run.
+violation. Its first ECO signed every check that ran except setup at SS, missed by 0.3 ps on one path. Its second
+ECO, sized to a 15 ps setup margin on placement estimates, signed 29 checks and failed setup at SS by 16.1 ps
+(`signoff run --record` at f450f4f), because a size and a pin swap that gained on the estimates lost on the
+extraction. The ECO now judges each round of sizes on the extraction and makes no pin swap (`runs/eco.rst`). The
+views committed at f450f4f come from the failed second ECO. The ECO left every spare as placed
+(`scripts/write_spares.py --same-as` on the second ECO: all 640 unchanged; the floorplan check passes on its
+database). The third ECO, the record, the release run and `--release` are still to run.
 
 ## RTL freeze
 
