@@ -76,7 +76,7 @@ sources.VSS = [
 ]
 
 # The ECO repairs timing on the routed database by sizing and buffering, and leaves the spare cells as placed.
-# Legalization moves 19 of the 32 cells that its sizing resizes, each by a few sites or one row.
+# Legalization moves 19 of the 32 cells that its sizing resizes, by up to 0.97 um.
 [frozen]
 start = "build/flow/results/asap7/malchin_kct/base/5_2_route_drt.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
