@@ -91,6 +91,16 @@ proc scan_loads { net gate { depth 0 } } {
   return $found
 }
 
+# whether a leaf's group (elements with their centres) holds a flop that is not a spare
+proc leaf_has_logic { group } {
+  foreach item $group {
+    if { ![string match spare_* [[lindex $item 0 0] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # wire from centre to centre, leaf changes and changes to a later leaf
 proc chain_figures { in_buffer elements gate arrival } {
   set wire 0
@@ -214,6 +224,16 @@ foreach definition $chains {
     if { $leaf_order == "latest" } {
       set keyed [lmap leaf $leaves { list $leaf [dict get $arrival $leaf] }]
       set leaves [lmap item [lsort -real -decreasing -index 1 $keyed] { lindex $item 0 }]
+    }
+    # The chain's first flop takes its scan input from a port, so it is a port register, held within 30 ps of the
+    # mean clock arrival. A spare flop's own clock buffer puts it about 40 ps after the mean (43.6 ps at SS on the
+    # release 1.3 candidate's third ECO, where the latest leaf first had put spare flops at the head of chains 1
+    # and 4), so the first leaf of a chain is one with a flop of the logic.
+    if { [llength $order] == 0 } {
+      set logic_leaf [lsearch -exact [lmap leaf $leaves { leaf_has_logic [dict get $groups $leaf] }] 1]
+      if { $logic_leaf > 0 } {
+        set leaves [linsert [lreplace $leaves $logic_leaf $logic_leaf] 0 [lindex $leaves $logic_leaf]]
+      }
     }
 
     for { set index 0 } { $index < [llength $leaves] } { incr index } {
