@@ -180,6 +180,29 @@ around it, and the extraction of the routed database shows the size alone costin
 judged on the extraction"). The ECO now judges its sizes on the extraction and makes no pin swap. This record was
 not committed as ``runs/signoff.csv``, since the database failed.
 
+Third ECO and the port registers
+--------------------------------
+
+The third ECO (9d5724d, the same routed database) judged its sizes on the extraction: 38 sizes, 6 taken back,
++16.60 ps before the route, 467 hold buffers, 32 cells resized and 19 of them moved by up to 0.97 um in
+legalization. It routed with no violation, and the flow's extraction read +14.30 ps of setup at SS. Its own checks
+passed: ``make hold-margin`` with 0 endpoints under 6 ps at SS, TT and FF in both modes,
+``scripts/write_spares.py --same-as`` with all 640 spares unchanged, the floorplan check (largest distance from a
+row to a cluster 13.61 um), ``scripts/check_vt.py`` (5.2% SLVT), ``tests/scan/run.sh`` (53 of 53) and
+``tests/views/run.sh`` (7 of 7). Its views were committed at dd90631, and ``signoff run --record`` at dd90631 read
+SIGNOFF PASS, 30 checks passed: setup +14.3 ps at SS, hold +16.1 ps at SS and TT and +7.4 ps at FF, clock pin
+slew 45.7 ps at TT, drop 1.64% on ``VDD`` and 2.90% on ``VSS``, cell area 7,170.5 um2, wire 280,839 um, power
+46.465 mW. Its record was committed at b816529.
+
+The clocks check of that run shows the port registers of the functional mode furthest from the mean arrival at
+spare flops: ``spare_4_3_SDFHx1_0`` 43.6 ps after the mean on ``clk`` at SS and ``spare_2_2_SDFHx1_1`` 33.4 ps
+after it on ``reg_clk`` (release 1.2: 25.9 ps and 9.0 ps). Sign-off's bound is 50.9 ps (5% of the period), but
+release 1.2's figure of at most 30 ps is a bar of this release, so the database was not released. Each of the two
+flops is the first of a scan chain (chains 4 and 1), so its scan input comes from a port. The tree step re-orders
+each chain by clock leaf, latest leaf first, and a spare flop's own clock buffer makes its leaf the latest. The
+re-order now starts each chain with a leaf of the logic's flops (b32571e), and the candidate was run again from its
+placed database (below). The release run that had been started at b816529 was stopped during synthesis.
+
 Not run or not checked
 ----------------------
 

@@ -88,13 +88,15 @@ flop is clocked by the tree of the flops around it and is an element of a scan c
 spare (`views/malchin_kct_spares.csv`). The RTL and the outline are unchanged.
 
 Status: the candidate run (`runs/spares.rst`) placed and routed the spares with no overflow and no routing
-violation. Its first ECO signed every check that ran except setup at SS, missed by 0.3 ps on one path. Its second
-ECO, sized to a 15 ps setup margin on placement estimates, signed 29 checks and failed setup at SS by 16.1 ps
-(`signoff run --record` at f450f4f), because a size and a pin swap that gained on the estimates lost on the
-extraction. The ECO now judges each round of sizes on the extraction and makes no pin swap (`runs/eco.rst`). The
-views committed at f450f4f come from the failed second ECO. The ECO left every spare as placed
-(`scripts/write_spares.py --same-as` on the second ECO: all 640 unchanged; the floorplan check passes on its
-database). The third ECO, the record, the release run and `--release` are still to run.
+violation. Its first ECO missed setup at SS by 0.3 ps, and its second by 16.1 ps, because a size and a pin swap that
+gained on placement estimates lost on the extraction. The ECO now judges each round of sizes on the extraction and
+makes no pin swap (`runs/eco.rst`). The third ECO on the same routed database signed SIGNOFF PASS with every own
+check passed (`signoff run --record` at dd90631: setup +14.3 ps at SS, hold +7.4 ps at FF, 0 endpoints under
+6 ps), but two spare flops at the head of scan chains were port registers 43.6 ps (`clk`) and 33.4 ps (`reg_clk`)
+after the mean arrival at SS, over release 1.2's 30 ps, so it was not released. The tree step's scan re-order now
+starts each chain with a flop of the logic (b32571e), and the candidate runs again from its placed database. The
+views and `runs/signoff.csv` in the tree are those of the third ECO until that run is signed. The release run and
+`--release` are still to run.
 
 ## RTL freeze
 
