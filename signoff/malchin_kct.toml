@@ -76,12 +76,11 @@ sources.VSS = [
 ]
 
 # The ECO repairs timing on the routed database by sizing and buffering, and leaves the spare cells as placed.
-# Legalization moves 19 of the 32 cells that its sizing resizes, by up to 0.97 um.
+# Legalization moves 9 of the 17 cells that its sizing resizes, by up to 0.97 um.
 [frozen]
 start = "build/flow/results/asap7/malchin_kct/base/5_2_route_drt.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
-except = ["_40846_", "_47342_", "_47621_", "_48500_", "_49107_", "_49148_", "_49176_", "_49195_", "_49236_",
-  "_49956_", "_51216_", "_57636_", "_57663_", "_57669_", "_63754_", "place5254", "u_kf_gain.sum_index[2]$_SDFF_PP0_",
+except = ["_40364_", "_40846_", "_48500_", "_49162_", "_49176_", "_49956_", "_75957_",
   "u_tap_store.class_step[0]$_SDFFE_PP0P_", "u_tap_store.gen_bank[2].ce$_SDFF_PP0_"]
 reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the cells excepted were resized by its setup repair and moved by up to 0.97 um in its legalization"
 
