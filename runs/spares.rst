@@ -203,20 +203,84 @@ each chain by clock leaf, latest leaf first, and a spare flop's own clock buffer
 re-order now starts each chain with a leaf of the logic's flops (b32571e), and the candidate was run again from its
 placed database (below). The release run that had been started at b816529 was stopped during synthesis.
 
+Candidate 14
+------------
+
+Candidate 14 ran the tree step, global route, detailed route and the ECO at b32571e on 8 threads, from the placed
+database of the candidate above (the placement stage is unchanged by b32571e), in a checkout whose results up to
+placement were copied from it. The re-order started chains 1 and 4 with ``u_reg_axi.w_data[0]`` and
+``u_tap_store.gen_bank[5].capture[46]``, and every other chain as before.
+
+.. list-table:: Candidate 14 against the candidate above, same placed database
+   :header-rows: 1
+
+   * - Figure
+     - Candidate above (third ECO)
+     - Candidate 14
+   * - hold buffers at the tree step, at global route
+     - 1,914, 321
+     - 1,916, 336
+   * - global route: overflow, wire
+     - 0, 357,929 um
+     - 0, 357,927 um
+   * - routed database before the ECO, on the extraction: setup, hold
+     - -2.04 ps, -45.30 ps
+     - -6.88 ps, -42.61 ps
+   * - ECO sizing: sizes judged, taken back, setup on the extraction before the route
+     - 38, 6, +16.60 ps
+     - 19, 2, +15.07 ps
+   * - ECO: new cells, resized cells (moved of them), hold repair's closing worst in the ECO session
+     - 467, 32 (19), +9.2 ps (RSZ-0064, under its 10 ps margin)
+     - 452 (the repair's closing line, RSZ-0032, gives 76 hold buffers), 17 (9), +10.0 ps
+   * - ECO route
+     - no violation
+     - no violation
+
+Its own checks passed (commands as in ``make signoff``): ``make hold-margin`` with 0 endpoints under 6 ps at SS,
+TT and FF in both modes; ``scripts/write_spares.py --same-as``, all 640 spares unchanged; ``--figures``, 640 cells,
+81.6 um2, 1.14% of 7,170.0 um2, reach 18.6 um on ``clk`` and 35.9 um on ``reg_clk`` (12 flops over 20 um); the
+floorplan check (13.61 um from a row to a cluster); ``scripts/check_vt.py`` (5.2% SLVT);
+``scripts/check_utilization.py`` (56.97%); ``tests/scan/run.sh`` (53 of 53) and ``tests/views/run.sh`` (7 of 7).
+``scripts/flat_hold.tcl`` at FF and SS on its final database found no endpoint inside the block under 6 ps in the
+top with coincident clock edges (worst +7.6 ps at FF, +8.4 ps at SS), as release 1.2.
+
+Its views were committed at ca25686, and ``signoff run --record`` at ca25686 read SIGNOFF FAIL on one pin of the
+``electrical`` check::
+
+    fail slew/func/SS: 1 pins over; worst u_kf_predict.select_p[11]$_DFF_P_/D 0.3245 ns (at most 0.32)
+
+The ECO's setup sizing made the driver ``_49210_`` a ``NOR2xp33`` (from ``NOR2x1``), which drives a 37 um net to
+that flop; ``slack`` passed, with the path at +103 ps. The judging session kept the smaller cell because it made
+the paths through it faster, and it judges setup alone. Timed on the extraction of the routed database before the
+ECO, the ``NOR2xp33`` left no slew over 320 ps, so the pin went over its limit only with the ECO's new route of the
+net. The judgement must also hold each resized cell's output slew within the flow's slew margin (10%), which was
+not written or tried in this session. This record was not committed as ``runs/signoff.csv``, which still holds
+the third ECO's record.
+
+Every other check of that run passed (29): setup +5.3 ps at SS, hold +8.4 ps at SS, +14.9 ps at TT and +7.6 ps at
+FF, clock pin slew 45.9 ps at TT, drop 1.64% on ``VDD`` and 2.90% on ``VSS``, 49,021 placed cells, cell area
+7,170.0 um2, wire 281,028 um, power 46.468 mW. The port registers of the functional mode now lie within 9.6 ps of
+the mean on ``reg_clk`` at SS (release 1.2: 9.0 ps), but on ``clk`` within 32.1 ps, at
+``u_tap_store.gen_bank[5].capture[46]``, the new head of chain 4 (release 1.2: 25.9 ps), so the 30 ps bar is
+still missed at SS (22.6 ps at TT, 16.7 ps at FF). Taking the latest leaf of the logic as a chain's first leaf
+puts that register 32 ps after the mean. The first leaf should be chosen by its arrival against the mean of the
+port registers, not as the latest; that was not written or tried in this session.
+
 Not run or not checked
 ----------------------
 
-- The release run (``make signoff`` on a fresh clone with an empty ``build`` at the commit that holds these views
-  and this record) and ``signoff run ... --release`` on its database have not been run. Release 1.3 is not
+- The release run (``make signoff`` on a fresh clone with an empty ``build`` at the commit that holds signed views
+  and their record) and ``signoff run ... --release`` on its database have not been run. Release 1.3 is not
   released, and the README keeps release 1.2's targets table.
-- The candidate is not one clean run. It was stopped after the tree step and resumed from its placed database with
-  the tree change, and its ECO was run twice on the same routed database, the second time after 51d84f2. The views
-  and the record come from the second ECO.
+- No candidate is one clean run. The first was stopped after the tree step and resumed from its placed database
+  with the tree change, and its ECO was run three times on the same routed database. Candidate 14 started from that
+  placed database. The views in the tree (ca25686) come from candidate 14, which failed one slew limit, and
+  ``runs/signoff.csv`` from the third ECO.
 - The floorplan check bounds the reach from a row to a cluster, not the reach from a flop to a spare flop on its
   own clock. On the candidate's signed database that reach is at most 18.6 um for ``clk`` and 35.9 um for
   ``reg_clk``, where 12 of 842 flops lie more than 20 um from a ``reg_clk`` spare flop.
 - Rows 1, 3, 4 and 6 of the spare review are rules for the author of a later fix, which no test of this release
   can show.
-- The ``[frozen]`` table excepts three cells by name. A run whose ECO resizes and moves other cells fails it until
-  the list is brought up to date.
-- The flat timing of ``scripts/flat_hold.tcl`` was not run on the candidate.
+- The ``[frozen]`` table excepts cells by name (nine for candidate 14). A run whose ECO resizes and moves other
+  cells fails it until the list is brought up to date.
+- ``scripts/flat_hold.tcl`` was run at FF and SS only, not at TT, on the third ECO and on candidate 14.

@@ -87,16 +87,19 @@ global placement, outside the port zones and the macro channel mouths, and keeps
 flop is clocked by the tree of the flops around it and is an element of a scan chain. `make views` lists every
 spare (`views/malchin_kct_spares.csv`). The RTL and the outline are unchanged.
 
-Status: the candidate run (`runs/spares.rst`) placed and routed the spares with no overflow and no routing
-violation. Its first ECO missed setup at SS by 0.3 ps, and its second by 16.1 ps, because a size and a pin swap that
-gained on placement estimates lost on the extraction. The ECO now judges each round of sizes on the extraction and
-makes no pin swap (`runs/eco.rst`). The third ECO on the same routed database signed SIGNOFF PASS with every own
-check passed (`signoff run --record` at dd90631: setup +14.3 ps at SS, hold +7.4 ps at FF, 0 endpoints under
-6 ps), but two spare flops at the head of scan chains were port registers 43.6 ps (`clk`) and 33.4 ps (`reg_clk`)
-after the mean arrival at SS, over release 1.2's 30 ps, so it was not released. The tree step's scan re-order now
-starts each chain with a flop of the logic (b32571e), and the candidate runs again from its placed database. The
-views and `runs/signoff.csv` in the tree are those of the third ECO until that run is signed. The release run and
-`--release` are still to run.
+Status: not released. The candidate run (`runs/spares.rst`) placed and routed the spares with no overflow and no
+routing violation. Its first ECO missed setup at SS by 0.3 ps, and its second by 16.1 ps, because a size and a pin
+swap that gained on placement estimates lost on the extraction; the ECO now judges each round of sizes on the
+extraction and makes no pin swap (`runs/eco.rst`). The third ECO signed SIGNOFF PASS with every own check passed
+(`signoff run --record` at dd90631), but two spare flops at the head of scan chains were port registers 43.6 ps
+(`clk`) and 33.4 ps (`reg_clk`) after the mean arrival at SS, over release 1.2's 30 ps. The tree step's scan
+re-order now starts each chain with a flop of the logic (b32571e). Candidate 14, run again from the placed
+database with that change, passed every own check and 29 sign-off checks (`signoff run --record` at ca25686:
+setup +5.3 ps at SS, hold +7.6 ps at FF, no endpoint under 6 ps), and failed two: `electrical`, one pin at 324.5 ps
+of slew against 320 ps behind a cell that the ECO's sizing made smaller, and, against release 1.2's bar, the port
+registers on `clk` at 32.1 ps from the mean at SS. Both fixes are open (`runs/spares.rst`, Candidate 14). The
+views in the tree come from candidate 14 and `runs/signoff.csv` from the third ECO. The release run and
+`--release` have not been run.
 
 ## RTL freeze
 
