@@ -171,6 +171,7 @@ module malchin_kct
   logic          head_pilot;
   logic [1:0]    obs_held;
   logic          ready_unused;
+  logic          obs_offered;
 
   obs_in #(.TAPS(TAPS)) u_obs_in (
     .clk           (clk),
@@ -195,7 +196,8 @@ module malchin_kct
     .head_q        (head_q),
     .head_pilot    (head_pilot),
     .held          (obs_held),
-    .ready_unused  (ready_unused)
+    .ready_unused  (ready_unused),
+    .offered       (obs_offered)
   );
 
   // scheduler
@@ -222,6 +224,7 @@ module malchin_kct
     .scan_en           (scan_en),
     .strb_symbol       (strb_symbol),
     .strb_slot         (strb_slot),
+    .offered           (obs_offered),
     .head_valid        (head_valid),
     .head_source       (head_source),
     .source_tag        (source_tag),

@@ -29,7 +29,8 @@ module obs_in
   output logic [15:0]   head_q,
   output logic          head_pilot,
   output logic [1:0]    held,
-  output logic          ready_unused
+  output logic          ready_unused,
+  output logic          offered
 );
 
   typedef struct packed {
@@ -85,6 +86,7 @@ module obs_in
 
   assign in_valid = valid_seen && ready_seen;
   assign ready_unused = ready_seen && !valid_seen;
+  assign offered = valid_seen;
 
   // the tag link * TAPS + tap as {link, tap} with the tap below TAPS, so that tags compare as plain numbers
   logic tap_wraps;

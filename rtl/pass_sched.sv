@@ -15,6 +15,7 @@ module pass_sched
   input  logic                      strb_symbol,
   input  logic                      strb_slot,
 
+  input  logic                      offered,
   input  logic                      head_valid,
   input  logic [2:0]                head_source,
   input  logic [2:0][TAG_W-1:0]     source_tag,
@@ -142,6 +143,20 @@ module pass_sched
 
   assign head_same = !head_later && !head_earlier;
 
+  // last observation taken, and whether its pass has ended
+  logic              held_offer;
+  logic              last_closed;
+  logic [3:0]        last_symbol;
+  logic [TAG_W-1:0]  last_tag;
+  logic              head_closed;
+
+  always_comb begin
+    head_closed = held_offer;
+    for (int k = 0; k < 3; k++) begin
+      head_closed |= last_closed && head_source[k] && source_symbol[k] == last_symbol && source_tag[k] >= last_tag;
+    end
+  end
+
   // slot decision
   logic pilot_slot;
   logic stale;
@@ -153,11 +168,11 @@ module pass_sched
   logic has_credit;
 
   assign pilot_slot = pilot_ahead[0];
-  assign stale = pilot_slot && head_valid && (head_earlier || (head_same && tag_behind));
+  assign stale = pilot_slot && head_valid && (head_closed || head_earlier || (head_same && tag_behind));
   assign starved = pilot_slot && !head_valid && held_valid && ready_unused;
-  assign end_wait = (pilot_slot && head_valid && head_later) || starved;
-  assign matched = pilot_slot && head_valid && head_same && tag_equal;
-  assign skipped = pilot_slot && head_valid && head_same && !tag_behind && !tag_equal;
+  assign end_wait = (pilot_slot && head_valid && !head_closed && head_later) || starved;
+  assign matched = pilot_slot && head_valid && !head_closed && head_same && tag_equal;
+  assign skipped = pilot_slot && head_valid && !head_closed && head_same && !tag_behind && !tag_equal;
   assign slot_ready = pass_active && (!pilot_slot || end_wait || matched || skipped);
   assign has_credit = credit != '0;
   assign issue = slot_ready && has_credit;
@@ -227,7 +242,8 @@ module pass_sched
   assign needed = 2'(window[0]) + 2'(window[1]);
   assign expected = obs_held - 2'(head_pop) + 2'(obs_ready);
   assign credit_left = credit > CW'(issue);
-  assign ready_next = pass_active && !end_wait && !(head_valid && head_later) && credit_left && needed > expected;
+  assign ready_next = pass_active && !end_wait && !(head_valid && head_later && !head_closed) && credit_left
+                      && needed > expected;
 
   // control
   logic initializing_next;
@@ -295,6 +311,39 @@ module pass_sched
       end
 
       core_initializing <= initializing_next;
+    end
+  end
+
+  // The symbol number alone cannot tell an observation 8 or more symbols old from a current or later one, so
+  // the stream of the last observation taken is closed when its pass ends, and an observation that continues it
+  // is dropped. An observation offered through a core reset starts such a stream.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      held_offer <= offered;
+      last_closed <= 1'b0;
+      last_symbol <= '0;
+      last_tag <= '0;
+    end else begin
+      if (stale) begin
+        held_offer <= 1'b0;
+      end
+
+      if (head_pop && (head_closed || matched)) begin
+        for (int k = 0; k < 3; k++) begin
+          if (head_source[k]) begin
+            last_symbol <= source_symbol[k];
+            last_tag <= source_tag[k];
+          end
+        end
+      end
+
+      if (cfg_load) begin
+        last_closed <= 1'b0;
+      end else if (pass_end || (stale && head_closed)) begin
+        last_closed <= 1'b1;
+      end else if (head_pop && matched) begin
+        last_closed <= 1'b0;
+      end
     end
   end
 
