@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
+# load_design sets no don't-use list, and every repair below must keep to the flow's
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] clock_procs.tcl]
 set block [ord::get_db_block]
 
