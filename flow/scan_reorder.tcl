@@ -225,14 +225,31 @@ foreach definition $chains {
       set keyed [lmap leaf $leaves { list $leaf [dict get $arrival $leaf] }]
       set leaves [lmap item [lsort -real -decreasing -index 1 $keyed] { lindex $item 0 }]
     }
-    # The chain's first flop takes its scan input from a port, so it is a port register, held within 30 ps of the
-    # mean clock arrival. A spare flop's own clock buffer puts it about 40 ps after the mean (43.6 ps at SS on the
-    # release 1.3 candidate's third ECO, where the latest leaf first had put spare flops at the head of chains 1
-    # and 4), so the first leaf of a chain is one with a flop of the logic.
+    # The chain's first flop takes its scan input from a port, so it is a port register and must lie within 30 ps
+    # of the mean clock arrival. The latest leaf is often a spare flop's own buffer, about 40 ps late, so the
+    # chain starts on the logic leaf whose arrival is nearest the mean over the segment's flops.
     if { [llength $order] == 0 } {
-      set logic_leaf [lsearch -exact [lmap leaf $leaves { leaf_has_logic [dict get $groups $leaf] }] 1]
-      if { $logic_leaf > 0 } {
-        set leaves [linsert [lreplace $leaves $logic_leaf $logic_leaf] 0 [lindex $leaves $logic_leaf]]
+      set weighted 0.0
+      set flop_count 0
+      dict for {leaf group} $groups {
+        set weighted [expr { $weighted + [dict get $arrival $leaf] * [llength $group] }]
+        incr flop_count [llength $group]
+      }
+      set mean [expr { $weighted / $flop_count }]
+      set first_leaf -1
+      set first_gap 0.0
+      foreach leaf $leaves index [lsearch -all $leaves *] {
+        if { ![leaf_has_logic [dict get $groups $leaf]] } {
+          continue
+        }
+        set gap [expr { abs([dict get $arrival $leaf] - $mean) }]
+        if { $first_leaf < 0 || $gap < $first_gap } {
+          set first_leaf $index
+          set first_gap $gap
+        }
+      }
+      if { $first_leaf > 0 } {
+        set leaves [linsert [lreplace $leaves $first_leaf $first_leaf] 0 [lindex $leaves $first_leaf]]
       }
     }
 
