@@ -43,8 +43,8 @@ flow-gates: place
 check-floorplan: place
 	openroad -no_splash -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
 
-# the check must also reject a layout with one macro out of its row, and one with a spare cell missing and
-# another in a port zone, and say so.
+# the check must also reject a layout with one macro out of its row, one with a spare cell missing and another in
+# a port zone, and one with a don't-use delay cell on the scan enable, and say so.
 check-floorplan-fails: place
 	! openroad -no_splash -python -exit scripts/check_floorplan.py --move-macro $(RESULTS)/3_place.odb \
 	  > $(REPORTS)/check_floorplan_moved.log 2>&1
@@ -55,6 +55,11 @@ check-floorplan-fails: place
 	grep -q "^floorplan check failed" $(REPORTS)/check_floorplan_spares.log
 	grep "^FAIL spare cluster .* expected" $(REPORTS)/check_floorplan_spares.log
 	grep "^FAIL .* spare cells in the .* port zone" $(REPORTS)/check_floorplan_spares.log
+	! openroad -no_splash -python -exit scripts/check_floorplan.py --dont-use $(RESULTS)/3_place.odb \
+	  > $(REPORTS)/check_floorplan_dont_use.log 2>&1
+	grep -q "^floorplan check failed" $(REPORTS)/check_floorplan_dont_use.log
+	grep "^FAIL 1 cells of the don't-use master HB1xp67" $(REPORTS)/check_floorplan_dont_use.log
+	grep "^FAIL .* scan flops have SE off scan_en" $(REPORTS)/check_floorplan_dont_use.log
 
 ci-flow: flow-gates check-floorplan check-floorplan-fails
 

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -231,8 +232,7 @@ def driven_by_port(net, port, seen=None):
         if any(bterm.getName() == port for bterm in net.getBTerms()):
             return True
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        # hold repair puts delay buffers (HB) on the enable as well as plain ones
-        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
             return False
         net = drivers[0].getInst().findITerm("A").getNet()
     return False
@@ -263,6 +263,31 @@ def check_scan(block):
         fail("no scan flop in the design")
     if off_enable:
         fail(f"{len(off_enable)} scan flops have SE off scan_en, such as {off_enable[0]}")
+
+
+def dont_use_patterns():
+    text = (ROOT / "Makefile").read_text()
+    match = re.search(r"^DONT_USE_CELLS\s*:=\s*(.+)$", text, re.MULTILINE)
+    if match is None:
+        fail("no DONT_USE_CELLS list in the Makefile")
+        return []
+    return match.group(1).split()
+
+
+# The flow places scan flops and clock gates itself, and lists them as don't-use only to keep repair from sizing
+# them. Every other don't-use master in the layout came from a repair.
+def check_masters(block):
+    patterns = [re.compile(fnmatch.translate(pattern)) for pattern in dont_use_patterns()]
+    barred = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isFiller() or name.startswith(("SDF", "ICG")):
+            continue
+        if any(pattern.match(name) for pattern in patterns):
+            barred.setdefault(name, []).append(inst.getName())
+    for name, insts in sorted(barred.items()):
+        fail(f"{len(insts)} cells of the don't-use master {name}, such as {insts[0]}")
 
 
 def is_flop(inst):
@@ -420,6 +445,8 @@ def main():
     parser.add_argument("--move-macro", action="store_true", help="shift bank 0 by 10 um before checking")
     parser.add_argument("--drop-spare", action="store_true",
                         help="remove a spare cell from one cluster and move one of another into a port zone before checking")
+    parser.add_argument("--dont-use", action="store_true",
+                        help="make a buffer of the scan enable a don't-use delay cell before checking")
     args = parser.parse_args()
 
     db = odb.read_db(odb.dbDatabase.create(), args.odb)
@@ -456,11 +483,24 @@ def main():
         moved.setPlacementStatus("FIRM")
         print(f"moved {moved.getName()} to 1 um from the west end of the rows")
 
+    if args.dont_use:
+        enable = block.findBTerm("scan_en").getNet()
+        loads = [iterm.getInst() for iterm in enable.getITerms() if iterm.isInputSignal()]
+        buffer = next((inst for inst in loads if inst.getMaster().getName().startswith("BUF")), None)
+        if buffer is None:
+            print("FAIL no buffer on the scan enable to swap")
+            return 1
+        vt = buffer.getMaster().getName().rsplit("_", 1)[1]
+        delay_cell = db.findMaster(f"HB1xp67_ASAP7_75t_{vt}")
+        print(f"swapped {buffer.getName()} ({buffer.getMaster().getName()}) to {delay_cell.getName()}")
+        buffer.swapMaster(delay_cell)
+
     check_outline(block, dbu)
     keepouts = check_macros(block, dbu, config)
     check_keepouts(block, dbu, keepouts)
     check_pins(block, dbu, config)
     check_scan(block)
+    check_masters(block)
     clusters = check_spares(block, config)
     if clusters:
         check_spare_reach(block, dbu, config, clusters)
