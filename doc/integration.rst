@@ -390,8 +390,9 @@ is asynchronous must be synchronized in the chip before it reaches ``rst_n`` or 
 ``rst_n`` into ``core_reset`` and ``reg_rst_n`` into ``reg_in_reset``. The readies and valids at the ports are also
 cleared by the pin itself at the first edge at which it is sampled low (``obs_in``, ``est_fifo``, ``link_acc`` and
 ``reg_axi``). ``core_in_reset``, which the register port samples, stays high for two ``clk`` cycles after
-``core_reset`` falls, so that a ``reg_clk`` edge falls within it. The testbench asserts ``rst_n`` for at least
-four ``clk`` cycles and ``reg_rst_n`` for three ``reg_clk`` cycles, and shorter resets have not been simulated.
+``core_reset`` falls, so that a ``reg_clk`` edge falls within it. A reset acts in full when its pin is low at one edge of
+its own clock. The testbench asserts ``rst_n`` for at least four ``clk`` cycles and ``reg_rst_n`` for three
+``reg_clk`` cycles, and resets of one edge have not been simulated.
 
 Either reset can be asserted alone. The RTL then behaves as follows.
 

@@ -184,8 +184,8 @@ Link reports
 ~~~~~~~~~~~~
 
 After the last tap of each link, ``rpt_valid`` is high for one cycle with the link and its sums. Every link is
-reported on every pass, in link order. The report of a link leaves at about the time of the estimate of its last tap,
-and the two are not aligned.
+reported on every pass, in link order. ``rpt_valid`` is high one cycle before ``est_valid`` carries the estimate of
+the link's last tap when the estimate FIFO is empty, and earlier by the estimates queued ahead of it otherwise.
 
 Strobes
 ~~~~~~~
@@ -240,7 +240,7 @@ Registers
      - ``STATUS``
      - RO
      - [0] commit pending, [1] init pending, [2] clear pending, [3] core in reset, [4] configured, [5] initializing,
-       [6] pass running, [11:8] symbol counter
+       [6] pass running, until its last slot issues, [11:8] symbol counter
    * - 0x00C
      - ``ERROR``
      - RO
@@ -257,7 +257,8 @@ Registers
    * - 0x018
      - ``CLASS_STATUS``
      - RO
-     - [0] busy, [1] done, [2] error, [6:4] class read
+     - [0] busy, [1] done, [2] error, [6:4] class read, 0 from the acceptance of a command until a read is done
+       without error
    * - 0x020
      - ``OBS_DROPPED``
      - RO
@@ -310,12 +311,14 @@ Commit, init and clear
 A ``CTRL`` write with ``COMMIT`` set while no commit is pending starts one and is answered OKAY. The commit stays
 pending until the core has copied the shadow, between passes. While it is pending, a write to any shadow register or
 a ``CTRL`` write with ``COMMIT`` set is answered SLVERR and changes nothing, so firmware polls ``STATUS`` [0] before
-it writes the next configuration. A ``CTRL`` write with any request set while the core is in reset (``STATUS`` [3])
-is answered SLVERR.
+it writes the next configuration. A ``CTRL`` write with any request set, or a ``CLASS_CMD`` write, whose beats complete
+at any ``reg_clk`` edge from the one at which ``rst_n`` is first sampled low up to the first one at which it is
+sampled high again is answered SLVERR. This is the window in which a read of ``STATUS`` [3] returns 1.
 
 ``INIT`` requests an init sweep between passes, and ``CLEAR`` sets the four counters to 0 between any two cycles. Each
 stays pending, in ``STATUS``, until done. A repeated request while one is pending is merged with it. An ``INIT``
-request made while the sweep that follows the first commit is running is served by a further sweep of its own.
+request made while the sweep that follows the first commit is running is served by a further sweep of its own. An
+``INIT`` request made while the core is unconfigured is served by the sweep that follows the first commit.
 
 Class access
 ~~~~~~~~~~~~
@@ -335,7 +338,8 @@ the first edge at which the pin is low. At that edge every ready of the reset si
 block that completes at that edge is discarded: the source must offer it again after reset. Outputs of the reset side
 fall in the cycle after that edge, and an output transfer that completes at that edge has taken place. No port
 accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset ends is served
-as usual, although readies need a cycle to rise.
+as usual, although readies need a cycle to rise. A reset acts in full when its pin is low at one edge of its own
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +379,8 @@ Requests that meet
      - copy first, then the class access
    * - init request and a held strobe between passes
      - sweep first, then the held pass
+   * - init request and class access made within a few cycles of each other between passes
+     - either order; the sweep writes class 0, so a class write survives only when it runs after the sweep
    * - strobe while a pass runs, drains, sweeps or copies
      - held, one deep; a further one is dropped and counted
    * - strobe while unconfigured
@@ -384,7 +390,7 @@ Requests that meet
    * - observation transferred at the edge where ``rst_n`` is first sampled low
      - discarded, to be offered again
    * - class command at the edge where ``rst_n`` is first sampled low
-     - accepted by the register port, then ended with error
+     - refused with SLVERR, as while the core is in reset
    * - ``reg_rst_n`` while a class access is busy
      - cancelled if not started, else completes in the tap store with its completion discarded
    * - ``rst_n`` while a commit is pending

@@ -198,7 +198,8 @@ terms and both sums are in units of 2^-24.
 Tap 0 of a link starts each sum at the term itself. Every later tap gives ``sum = sats(sum + term, 32)``. The sums
 are taken in tap order and never split, because saturation makes them depend on the order. After the last tap of a
 link, the link and both sums are reported. The innovation sum reaches both limits at 32 taps. The variance sum can
-saturate only at 40 taps, where 40 taps at ``P`` near 4.0 exceed 2^31.
+saturate at 36 and 40 taps. Each term is at most (2^20 - 1) x 2^6 = 67,108,800, so 36 taps reach 2,415,916,800,
+over 2^31 - 1, while 32 taps reach 2,147,481,600.
 
 Tap store
 ---------
@@ -401,7 +402,9 @@ Work between passes
 A configuration copy, an init sweep and a class access start only when no slot is in flight, ``L + 2`` cycles after
 the last issue (the held write included), and a pass starts only after the last of them has finished. When several
 are due, they run in this order: configuration copy, init sweep, class access, pass. Passes that follow each other
-with none of the others due need no drain. The drain is not counted in ``pass_cycles``.
+with none of the others due need no drain. With ``est_ready`` high, the first estimate of a held pass follows the
+last estimate of the pass before in the next cycle, or after two empty cycles when its first slot is a pilot slot,
+because its observation is requested only once the pass runs. The drain is not counted in ``pass_cycles``.
 
 Init sweep
 ~~~~~~~~~~
