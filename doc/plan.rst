@@ -722,7 +722,9 @@ test enable. Scan is full. Flip-flops are swapped for ``SDFH`` scan flops and st
 of equal length, with a lockup latch wherever a chain passes from one clock tree to the other. Once the tree is
 built, each chain is re-ordered so that it visits every clock leaf once, latest leaf first, because a shift hop
 between two leaves loses the derate below their branch point and needs hold buffers where a hop within a leaf
-needs none.
+needs none. The chain's first flop takes its scan input from a port, so it is a port register and must lie within
+30 ps of the mean clock arrival. The chain therefore starts on the leaf with a flop of the logic whose arrival is
+nearest the mean over its segment, since the latest leaf is often that of a spare flop's own buffer.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~
@@ -844,7 +846,8 @@ A larger hold margin adds buffers on all paths near their limit, most of them on
 leaves.
 
 The ECO repairs hold on extracted parasitics to margins of its own, so that the signed block keeps 6 ps for a chip
-that times it flat. Its route lowered the repaired endpoints' slack by up to 2.1 ps in release 1.1, and the
+that times it flat. It applies the flow's don't-use list before any repair, as every other stage does, because
+loading a routed database sets none. Its route lowered the repaired endpoints' slack by up to 2.1 ps in release 1.1, and the
 ``clk`` to ``reg_clk`` crossings lose up to 29.2 ps in flat timing (``runs/flat_hold.rst``).
 
 .. list-table::
