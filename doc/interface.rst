@@ -386,7 +386,8 @@ Requests that meet
    * - strobe while unconfigured
      - sets the symbol counter, requests nothing
    * - observation offered while ``rst_n`` is low
-     - not accepted, ``obs_ready`` is low
+     - not accepted, ``obs_ready`` is low; if still offered when the core leaves reset, it is dropped at the first
+       pilot pass with the rest of its stream
    * - observation transferred at the edge where ``rst_n`` is first sampled low
      - discarded, to be offered again
    * - class command at the edge where ``rst_n`` is first sampled low

@@ -348,12 +348,26 @@ Each slot of a pilot link is matched against the observation at the head of the 
 observation's symbol ``o`` from the pass's symbol ``s`` is ``d = (o - s) mod 14``. The observation's tag is its slot
 ``obs_link * TAPS + obs_tap``.
 
+The distance alone cannot tell an observation 8 or more symbols old from a current or later one, and a pilot gap
+of 8 symbols or more lets an observation wait that long at the IFFT. The scheduler therefore keeps the symbol and
+tag of the last observation that a slot consumed, as the last stream, and closes it when that pass ends. An
+observation whose symbol is that of the closed stream and whose tag is at or after the stream's last tag continues
+it. It is dropped, and its tag becomes the stream's last, so a duplicate of a pass's last observation and the rest
+of a stream whose pass has ended are dropped one after another until an observation of another symbol or a lower
+tag comes. An observation that the IFFT offers while the core is in reset is held from before the reset, and the
+first observation at the head after the reset is dropped as the start of a closed stream. A configuration copy
+reopens the last stream, because new pilot patterns can start a symbol's stream at a higher tag. These rules come
+before the table below.
+
 .. list-table::
    :header-rows: 1
 
    * - Head observation
      - Action
      - Counted as
+   * - continues the closed stream, or first after a reset that it was offered through
+     - dropped, no slot issued
+     - ``OBS_DROPPED``
    * - ``d`` from 7 to 13 (earlier symbol)
      - dropped, no slot issued
      - ``OBS_DROPPED``
@@ -385,7 +399,10 @@ An observation at the head is matched only at pilot slots, so it stays through a
 
 One missing, duplicated or reordered observation therefore costs one slot, and an observation that never comes costs
 at most the rest of its pass. Observations of an earlier symbol, such as those that an IFFT holds through a core
-reset, are dropped at the next pilot pass, so no pass runs on data of another symbol.
+reset, are dropped at the next pilot pass, so no pass runs on data of another symbol. A stream whose first
+observations are lost, and whose first observation that arrives has a tag at or after the last one taken from the
+same symbol's stream before it, is taken for that older stream and dropped, so it costs its pass. This needs two
+faults on one symbol in successive slots with no configuration copy between them.
 
 Observation ready
 ~~~~~~~~~~~~~~~~~
