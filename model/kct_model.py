@@ -14,6 +14,12 @@ SKIPPED = 1
 WAITS_ENDED = 2
 OVERRUN = 3
 
+# how the IFFT offers an observation
+IN_ORDER = 0
+KEPT = 1
+LATE = 2
+HELD = 3
+
 
 class StimulusError(Exception):
     pass
@@ -164,7 +170,7 @@ class Config:
 
 
 class Observation:
-    def __init__(self, symbol, pilot, link, tap, i, q, segment):
+    def __init__(self, symbol, pilot, link, tap, i, q, segment, mode=IN_ORDER):
         self.symbol = symbol
         self.pilot = pilot
         self.link = link
@@ -172,6 +178,7 @@ class Observation:
         self.i = i
         self.q = q
         self.segment = segment
+        self.mode = mode
         self.seen = None
 
 
@@ -195,6 +202,9 @@ class Core:
         self.symbol = RESET_SYMBOL
         self.counts = [0, 0, 0, 0]
         self.queue = deque()
+        self.record = (0, 0)
+        self.record_closed = False
+        self.held_offer = False
         self.pending = None
         self.segment = 0
         self.wait_check = None
@@ -225,6 +235,14 @@ class Core:
             if head.seen is None:
                 head.seen = number
             state["last"] = slot_index
+            tag = head.link * self.taps + head.tap
+            if self.continues_record(head, tag):
+                self.queue.popleft()
+                self.count(DROPPED)
+                self.held_offer = False
+                self.record = (head.symbol, tag)
+                self.record_closed = True
+                continue
             distance = (head.symbol - symbol) % SYMBOLS
             if head.symbol >= SYMBOLS or distance >= 7:
                 self.queue.popleft()
@@ -232,7 +250,6 @@ class Core:
                 continue
             if distance >= 1:
                 return None
-            tag = head.link * self.taps + head.tap
             if tag < slot_index:
                 self.queue.popleft()
                 self.count(DROPPED)
@@ -241,13 +258,23 @@ class Core:
                 self.count(SKIPPED)
                 return False
             self.queue.popleft()
+            self.record = (head.symbol, tag)
+            self.record_closed = False
             return (head.i, head.q) if head.pilot else False
+
+    # the 4-bit symbol cannot tell an observation 8 or more symbols old from a current one, so the stream of the
+    # last observation taken is closed when its pass ends, and the first head after a reset that found an
+    # observation offered starts a closed stream of its own
+    def continues_record(self, head, tag):
+        if self.held_offer:
+            return True
+        return self.record_closed and head.symbol == self.record[0] and tag >= self.record[1]
 
     def run_pass(self, job):
         number = self.passes
         self.passes += 1
         cfg = self.active
-        state = {"dry": False, "last": -1, "ended": False}
+        state = {"dry": False, "dry_slot": None, "last": -1, "ended": False}
         estimates = []
         reports = []
         for link in range(LINKS):
@@ -259,6 +286,8 @@ class Core:
                 if cfg.pilot_link(link, job.symbol) and not state["ended"]:
                     outcome = self.match(number, job.symbol, index, state)
                     if outcome is None:
+                        if state["dry"]:
+                            state["dry_slot"] = index
                         state["ended"] = True
                         self.count(WAITS_ENDED)
                     elif outcome:
@@ -270,12 +299,13 @@ class Core:
                 innov_sum = accumulate(innov_sum, innov, tap == 0)
                 var_sum = accumulate(var_sum, var, tap == 0)
             reports.append((number, link, innov_sum, var_sum))
+        self.record_closed = True
         seen = sum(1 for obs in self.offered if obs.segment == job.segment and obs.seen == number)
         return estimates, reports, state, seen
 
     # pass bookkeeping at the events that end the most recent pass
 
-    def close(self, event):
+    def close(self, event, held=()):
         job = self.pending
         self.pending = None
         result = None
@@ -283,14 +313,16 @@ class Core:
             self.wait_check = None
         if job is not None:
             estimates, reports, state, seen = self.run_pass(job)
-            if state["dry"] and event != "strobe":
+            if state["dry"] and event != "strobe" and not held:
                 raise StimulusError(f"pass at symbol {job.symbol} waits for an observation that never comes ({event})")
             if state["dry"]:
                 self.wait_check = (job.symbol, 3)
             if event == "strobe" and not job.started and seen < 3:
                 raise StimulusError("a strobe may overrun, because the pass before it is not known to have started")
             result = estimates, reports, state
-        unseen = [obs for obs in self.queue if obs.seen is None]
+        if event != "core_reset" and any(obs.mode == HELD for obs in self.queue):
+            raise StimulusError(f"held observations meet a {event} before any core reset")
+        unseen = [obs for obs in self.queue if obs.seen is None and (obs.mode == IN_ORDER or event == "end")]
         if unseen:
             raise StimulusError(f"{len(unseen)} observations are never taken before the {event}")
         return result
@@ -325,6 +357,7 @@ class Core:
     def commit(self):
         self.active = Config(self.shadow)
         self.configured = True
+        self.record_closed = False
         if self.sweep_due:
             self.sweep()
             self.sweep_due = False
@@ -334,9 +367,16 @@ class Core:
             raise StimulusError("class access refused")
         return link * self.taps + tap
 
-    def core_reset(self):
+    # observations that the IFFT holds through the reset stay queued, and the first head after it is dropped
+    def core_reset(self, held=()):
         if self.queue:
             raise StimulusError("observations left in the block at a core reset")
+        for obs in held:
+            obs.mode = KEPT
+        self.queue.extend(held)
+        self.held_offer = bool(held)
+        self.record = (0, 0)
+        self.record_closed = False
         self.active = Config()
         self.configured = False
         self.sweep_due = True
@@ -416,13 +456,21 @@ class Core:
                 limit = op[1]
                 self.require_pending(kind)
                 self.pending.started = True
-                result = self.close(kind)
-                if result[2]["last"] >= limit - 24:
-                    raise StimulusError("observations are still taken near the reset point")
-                if not 8 <= limit % self.taps <= self.taps - 8:
-                    raise StimulusError("reset point too close to a link report")
+                held = self.take_held()
+                result = self.close(kind, held)
+                state = result[2]
+                if state["dry"]:
+                    if limit > state["dry_slot"]:
+                        raise StimulusError("reset point beyond the slot that waits for the held observations")
+                    if limit % self.taps < 4:
+                        raise StimulusError("reset point too close to a link report")
+                else:
+                    if state["last"] >= limit - 24:
+                        raise StimulusError("observations are still taken near the reset point")
+                    if not 8 <= limit % self.taps <= self.taps - 8:
+                        raise StimulusError("reset point too close to a link report")
                 self.publish(result, limit)
-                self.core_reset()
+                self.core_reset(held)
             elif kind == "reg_reset_cancel":
                 self.require_pending(kind)
                 self.pending.started = True
@@ -433,15 +481,25 @@ class Core:
             position += 1
         return reads
 
-    def offer(self, symbol, pilot, link, tap, i, q):
-        if symbol >= 16 or link >= LINKS or tap >= self.taps:
+    def take_held(self):
+        held = []
+        while self.queue and self.queue[-1].mode == HELD:
+            held.insert(0, self.queue.pop())
+        if any(obs.mode == HELD for obs in self.queue):
+            raise StimulusError("observations offered in order behind a held one")
+        return held
+
+    def offer(self, symbol, pilot, link, tap, i, q, mode=IN_ORDER):
+        if symbol >= 16 or link >= LINKS or tap >= self.taps or not IN_ORDER <= mode <= HELD:
             raise StimulusError("observation field out of range")
-        if self.wait_check and symbol < SYMBOLS:
+        if self.pending is None and mode == LATE:
+            raise StimulusError("a late observation needs a pass before it")
+        if self.wait_check and symbol < SYMBOLS and mode != LATE:
             waiting, left = self.wait_check
             if not 1 <= (symbol - waiting) % SYMBOLS <= 6:
                 raise StimulusError("observation could be taken by the waiting pass")
             self.wait_check = (waiting, left - 1) if left > 1 else None
-        obs = Observation(symbol, pilot, link, tap, signed(i, 16), signed(q, 16), self.segment)
+        obs = Observation(symbol, pilot, link, tap, signed(i, 16), signed(q, 16), self.segment, mode)
         self.queue.append(obs)
         self.offered.append(obs)
 
@@ -455,6 +513,16 @@ def self_test():
         print(("ok   " if condition else "FAIL ") + name)
         if not condition:
             failures.append(name)
+
+    # a stimulus that the model rejects leaves an empty core, so the checks on it fail
+    def run_quietly(ops):
+        core = Core()
+        try:
+            core.run(ops)
+        except StimulusError as error:
+            print(f"     stimulus rejected: {error}")
+            return Core()
+        return core
 
     check("seed[0] = 65281", SEED[0] == 65281)
     check("seed[127] = 32832", SEED[127] == 32832)
@@ -516,6 +584,29 @@ def self_test():
     updated = {(e[1], e[2]) for e in core.estimates if e[0] == 0 and e[3]}
     check("resynchronization counters", core.counts == [2, 2, 1, 0])
     check("resynchronization slots", len(updated) == 509 and not {(0, 5), (0, 9), (15, 31)} & updated)
+
+    # a duplicate of symbol 2 waits nine symbols and would read as five later
+    stream = lambda symbol, value, mode=IN_ORDER: [("obs", symbol, 1, link, tap, value, 0, mode)
+                                                   for link in range(16) for tap in range(32)]
+    ops = [("write", pilots(0), 0x0804), ("commit",), ("strobe", 1, 0), ("sync",), ("strobe", 0, 1), ("sync",),
+           ("strobe", 0, 2)]
+    ops += stream(2, 20) + [("obs", 2, 1, 15, 31, 21, 0, KEPT)]
+    for symbol in range(3, 11):
+        ops += [("strobe", 0, symbol), ("sync",)]
+    ops += [("strobe", 0, 11)] + stream(11, 110) + [("end",)]
+    core = run_quietly(ops)
+    updated = [e for e in core.estimates if e[0] == 11 and e[3]]
+    check("duplicate dropped after a long pilot gap", core.counts == [1, 0, 0, 0] and len(updated) == 512)
+
+    # a reset with the rest of a stream held at the IFFT, then a new stream of the same symbol
+    ops = [("write", pilots(0), 0x3FFF), ("write", INIT_VAR, 1 << 18), ("commit",), ("strobe", 1, 0)]
+    ops += stream(0, 100)[:101] + [op[:7] + (HELD,) for op in stream(0, 200)[101:]]
+    ops += [("core_reset", 101), ("commit",), ("strobe", 1, 0)] + stream(0, 300) + [("end",)]
+    core = run_quietly(ops)
+    updated = [e for e in core.estimates if e[0] == 1 and e[3]]
+    fresh = run_quietly(ops[:4] + stream(0, 300) + [("end",)])
+    check("held observations dropped after a core reset", core.counts == [411, 0, 0, 0] and len(updated) == 512
+          and [e[4:] for e in core.estimates[101:]] == [e[4:] for e in fresh.estimates])
 
     print("SELF-TEST " + ("FAIL" if failures else "PASS"))
     return not failures
