@@ -58,9 +58,9 @@
       "+test=bank_conflict",
       "+test=errors",
       "+test=extremes",
-      "+test=class",
+      "+test=class,reg_reset",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=held_reset,late_duplicate",
       "+test=axi",
       "+test=symbols",
       "+test=mantissas"

@@ -141,6 +141,10 @@ def find(observations, link, tap):
     return next(n for n, op in enumerate(observations) if op[3] == link and op[4] == tap)
 
 
+def offered(observations, mode):
+    return [op[:7] + (mode,) for op in observations]
+
+
 # stimulus builder
 
 class Stimulus:
@@ -170,7 +174,7 @@ class Stimulus:
 
     def observe(self, observations):
         self.extend(observations)
-        self.listed += len(observations)
+        self.listed += sum(1 for op in observations if len(op) < 8 or op[7] == model.IN_ORDER)
 
     def commit(self):
         if self.listed is not None:
@@ -443,10 +447,10 @@ def core_reset():
     n = find(observations, 6, 7)
     stim.observe(observations[:n + 1] + observations[n:])
 
-    # reset at link 48 tap 16 of a pass whose pilots end at link 31
+    # reset at link 48 tap 16 of a pass whose pilots end at link 31, with repeats of its first four observations
+    # held at the IFFT through the reset
     symbol, observations = next_pass(first)
-    stim.observe(observations)
-    stale = observations[:4]
+    stim.observe(observations + offered(observations[:4], model.HELD))
     stim.core_reset(48 * TAPS + 16)
 
     # rewritten configuration, symbol counter moved while unconfigured
@@ -457,16 +461,15 @@ def core_reset():
     channel.step(2)
     stim.commit()
 
-    # stale observations of the same symbol are taken by their tags
+    # the held repeats are of the same symbol as this pass and are dropped all the same
     symbol, observations = next_pass(second)
-    stim.observe(stale + observations)
+    stim.observe(observations)
     symbol, observations = next_pass(second)
     stim.observe(observations)
 
     # reset at link 49 tap 16 of a pass whose pilots end at link 47
     symbol, observations = next_pass(second)
-    stim.observe(observations)
-    stale = observations[512:518] + observations[1100:1101]
+    stim.observe(observations + offered(observations[512:518] + observations[1100:1101], model.HELD))
     stim.core_reset(49 * TAPS + 16)
 
     third = dict(second, init_var=first["init_var"])
@@ -476,11 +479,87 @@ def core_reset():
     channel.step(5)
     stim.commit()
 
-    # stale observations of an earlier symbol are dropped
-    symbol, observations = next_pass(third)
-    stim.observe(stale + observations)
+    # held observations of an earlier symbol
     symbol, observations = next_pass(third)
     stim.observe(observations)
+    symbol, observations = next_pass(third)
+    stim.observe(observations)
+    stim.end()
+    return stim.ops
+
+
+def held_reset():
+    cfg = workload_config([0x3FFF, 0x0000, 0x0000, 0x0000])
+    classes = [0] * (model.LINKS * TAPS)
+    channel = Channel(83, classes, [0.004, 0.006, 0.010, 0.016])
+    stim = Stimulus()
+    setup(stim, cfg, classes)
+
+    def next_pass(strb_slot=False):
+        symbol = stim.strobe(strb_slot)
+        channel.step()
+        return pilot_observations(channel, cfg, symbol)
+
+    # reset after 101 transfers of symbol 0, the other 411 held at the IFFT, then a new stream of symbol 0
+    observations = next_pass(strb_slot=True)
+    stim.observe(observations[:101] + offered(observations[101:], model.HELD))
+    stim.core_reset(101)
+    stim.commit()
+    stim.observe(next_pass(strb_slot=True))
+
+    # reset in the pass of symbol 6, whose held observations would read as six symbols later
+    for _ in range(5):
+        stim.observe(next_pass())
+    observations = next_pass()
+    cut = 6 * TAPS + 8
+    stim.observe(observations[:cut] + offered(observations[cut:], model.HELD))
+    stim.core_reset(cut)
+    stim.commit()
+    stim.observe(next_pass(strb_slot=True))
+    stim.observe(next_pass())
+    stim.end()
+    return stim.ops
+
+
+def late_duplicate():
+    cfg = workload_config([0x0804, 0x0000, 0x0000, 0x0000])
+    classes = [0] * (model.LINKS * TAPS)
+    channel = Channel(89, classes, [0.004, 0.006, 0.010, 0.016])
+    stim = Stimulus()
+    setup(stim, cfg, classes)
+
+    def next_pass(config, strb_slot=False):
+        symbol = stim.strobe(strb_slot)
+        channel.step()
+        return symbol, pilot_observations(channel, config, symbol)
+
+    # the last observation of symbol 2 repeated, left at the IFFT until pass 11, in two slots
+    for number in range(2 * model.SYMBOLS):
+        symbol, observations = next_pass(cfg, strb_slot=number % model.SYMBOLS == 0)
+        if number == 2:
+            observations += offered(observations[-1:], model.KEPT)
+        stim.observe(observations)
+
+    # a held strobe ends the wait of symbol 2, and the rest of its stream comes after that
+    cut = 9 * TAPS + 12
+    for number in range(model.SYMBOLS + 3):
+        symbol, observations = next_pass(cfg, strb_slot=number % model.SYMBOLS == 0)
+        if number == 2:
+            late = offered(observations[cut:], model.LATE)
+            observations = observations[:cut]
+        elif number == 3:
+            observations = late
+        stim.observe(observations)
+
+    # symbol 2 alone, so the repeat meets the next slot's pass 2
+    alone = dict(cfg, pilots=[0x0004, 0x0000, 0x0000, 0x0000])
+    stim.extend(config_writes(alone, only={model.pilots(0)}))
+    stim.commit()
+    for number in range(model.SYMBOLS + 4):
+        symbol, observations = next_pass(alone, strb_slot=number % model.SYMBOLS == 0)
+        if number == 2:
+            observations += offered(observations[-1:], model.KEPT)
+        stim.observe(observations)
     stim.end()
     return stim.ops
 
@@ -611,8 +690,9 @@ def encode(op, read):
     elif kind == "strobe":
         word |= op[1] << 8 | op[2]
     elif kind == "obs":
-        symbol, pilot, link, tap, i, q = op[1:]
-        word |= symbol << 52 | pilot << 48 | link << 40 | tap << 32 | (q & 0xFFFF) << 16 | i & 0xFFFF
+        symbol, pilot, link, tap, i, q = op[1:7]
+        mode = op[7] if len(op) > 7 else model.IN_ORDER
+        word |= symbol << 52 | mode << 50 | pilot << 48 | link << 40 | tap << 32 | (q & 0xFFFF) << 16 | i & 0xFFFF
     elif kind in ("class_write", "class_read"):
         value = read if kind == "class_read" else op[3]
         word |= op[4] << 24 | value << 16 | op[1] << 8 | op[2]
@@ -654,7 +734,7 @@ def generate(name, ops, taps=TAPS):
     updates = sum(e[3] for e in core.estimates)
     counts = " ".join(f"{label}={value}" for label, value in
                       zip(("dropped", "skipped", "waits_ended", "overrun"), core.counts))
-    print(f"{name:<11} passes={core.passes:<3} stim={len(stim):<6} estimates={len(core.estimates):<6} "
+    print(f"{name:<14} passes={core.passes:<3} stim={len(stim):<6} estimates={len(core.estimates):<6} "
           f"updates={updates:<6} reports={len(core.reports):<5} {counts}")
 
 
@@ -665,6 +745,8 @@ CASE_LIST = [
     ("class", class_access, TAPS),
     ("core_reset", core_reset, TAPS),
     ("reg_reset", reg_reset, TAPS),
+    ("held_reset", held_reset, TAPS),
+    ("late_duplicate", late_duplicate, TAPS),
     ("workload28", workload28, 28),
     ("symbols", symbols, TAPS),
     ("mantissas", mantissas, TAPS),

@@ -460,8 +460,8 @@ class Core:
                 result = self.close(kind, held)
                 state = result[2]
                 if state["dry"]:
-                    if limit > state["dry_slot"]:
-                        raise StimulusError("reset point beyond the slot that waits for the held observations")
+                    if limit != state["dry_slot"]:
+                        raise StimulusError("reset point not at the slot that waits for the held observations")
                     if limit % self.taps < 4:
                         raise StimulusError("reset point too close to a link report")
                 else:

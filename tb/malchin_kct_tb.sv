@@ -37,6 +37,12 @@ module malchin_kct_tb;
   localparam logic [7:0] OP_COMMIT_HELD = 8'h0C;
   localparam logic [7:0] OP_END = 8'hFF;
 
+  // how the IFFT offers an observation, OBS [51:50]
+  localparam logic [1:0] IN_ORDER = 2'd0;
+  localparam logic [1:0] KEPT = 2'd1;
+  localparam logic [1:0] LATE = 2'd2;
+  localparam logic [1:0] HELD = 2'd3;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -162,7 +168,7 @@ module malchin_kct_tb;
   realtime drive_delay;
   realtime rise_time;
   string test_name;
-  string case_name;
+  string case_names [$];
   int unsigned seed;
   bit tag_mode;
   bit stall_mode;
@@ -202,8 +208,8 @@ module malchin_kct_tb;
   int queue_ordinal [STIM_DEPTH];
   int queue_length;
   int queue_head;
-  int flush_request;
-  int flush_done;
+  int must_take;
+  int release_limit;
   int gap_left;
   int reset_edge_offers;
   int strobe_risk_pass;
@@ -331,6 +337,15 @@ module malchin_kct_tb;
 
   function automatic logic [31:0] byte_mask(input logic [3:0] strobe);
     return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // a late observation waits for the first estimate of the pass listed before it, a held one for a core reset
+  function automatic bit may_offer(input int index);
+    case (queue_words[index][51:50])
+      LATE: return queue_pass[index] < 0 || pass_received[queue_pass[index]] > 0;
+      HELD: return index < release_limit;
+      default: return 1'b1;
+    endcase
   endfunction
 
   // copy between a pass and the held pass
@@ -556,18 +571,13 @@ module malchin_kct_tb;
     end
     if (!run_started) begin
       obs_valid <= 1'b0;
-    end else if (flush_request != flush_done) begin
-      queue_head = queue_length;
-      flush_done = flush_request;
-      gap_left = 0;
-      obs_valid <= 1'b0;
     end else if (obs_valid && !taken) begin
       obs_valid <= 1'b1;
     end else if (gap_left > 0) begin
       gap_left--;
       gap_cycles++;
       obs_valid <= 1'b0;
-    end else if (queue_head < queue_length) begin
+    end else if (queue_head < queue_length && may_offer(queue_head)) begin
       obs_valid <= 1'b1;
       obs_symbol <= queue_words[queue_head][55:52];
       obs_pilot <= queue_words[queue_head][48];
@@ -989,6 +999,9 @@ module malchin_kct_tb;
   endtask
 
   task automatic queue_observation(input logic [63:0] word);
+    if (word[51:50] == IN_ORDER) begin
+      must_take = queue_length + 1;
+    end
     queue_words[queue_length] = word;
     queue_pass[queue_length] = passes_requested - 1;
     queue_ordinal[queue_length] = observations_in_pass;
@@ -1042,6 +1055,7 @@ module malchin_kct_tb;
 
   task automatic core_reset_pulse(input int pass, input int count);
     int waited;
+    int first_held;
     hold_pass = pass;
     hold_count = count;
     void_window = 1'b1;
@@ -1054,18 +1068,36 @@ module malchin_kct_tb;
       @(posedge clk);
       waited++;
     end
+
+    // held observations are offered from the cycle before the reset, so one may complete at the reset edge
+    first_held = queue_head;
+    while (first_held < queue_length && queue_words[first_held][51:50] != HELD) begin
+      first_held++;
+    end
+    waited = 0;
+    while (queue_head < first_held && waited < 5000 && !finishing) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (queue_head < first_held) begin
+      fail($sformatf("%0d observations before the core reset were not taken", first_held - queue_head));
+    end
+    @(posedge clk);
+    settle();
+    release_limit = queue_length;
     @(posedge clk);
     settle();
     rst_n = 1'b0;
     repeat (6) @(posedge clk);
     void_pass = pass;
     void_request++;
-    flush_request++;
-    while ((estimate_void_done != void_request || report_void_done != void_request || flush_done != flush_request)
-           && !finishing) begin
+    while ((estimate_void_done != void_request || report_void_done != void_request) && !finishing) begin
       @(posedge clk);
     end
     settle();
+    if (queue_head < queue_length && !obs_valid) begin
+      fail($sformatf("held observation %0d is not offered at the end of the core reset", queue_head));
+    end
     rst_n = 1'b1;
     hold_armed = 1'b0;
     @(posedge clk);
@@ -1197,7 +1229,7 @@ module malchin_kct_tb;
         end
 
         OP_STROBE: begin
-          while (queue_head < queue_length && !finishing) begin
+          while (queue_head < must_take && !finishing) begin
             @(posedge clk);
           end
           send_strobes(1, word[8]);
@@ -1302,6 +1334,9 @@ module malchin_kct_tb;
       @(posedge clk);
     end
     repeat (64) @(posedge clk);
+    if (queue_head != queue_length) begin
+      fail($sformatf("%0d observations were never taken", queue_length - queue_head));
+    end
     if (copy_pass >= 0 && !copy_checked) begin
       fail($sformatf("held pass %0d after COMMIT_HELD gave no estimate, so the copy timing was not checked",
                      copy_pass));
@@ -1409,7 +1444,7 @@ module malchin_kct_tb;
     int reads_before;
     int offers_before;
     int passes_before;
-    int start_slot;
+    int held_count;
     longint request_cycle;
     unmapped = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h060, 12'h07C, 12'h0FC, 12'h10C, 12'h13C, 12'h17C,
                  12'h180, 12'h400, 12'h800, 12'hFFC};
@@ -1640,13 +1675,16 @@ module malchin_kct_tb;
       @(posedge clk);
     end
     @(posedge clk);
-    start_slot = queue_head;
+    held_count = queue_length - queue_head;
     settle();
+    if (!obs_valid) begin
+      fail("no observation is offered at the end of the core reset");
+    end
     rst_n = 1'b1;
     if (reset_edge_offers == offers_before) begin
       fail("no observation was transferred at the edge where rst_n was first sampled low");
     end
-    $display("core reset: observation %0d is offered again after the reset", start_slot);
+    $display("core reset: %0d observations held at the IFFT through the reset", held_count);
     repeat (4) @(posedge clk);
     poll_register(ADDR_STATUS, 32'h08, 32'h00, "the end of the core reset in STATUS");
     expect_read(ADDR_STATUS, STATUS_AFTER_RESET, OKAY);
@@ -1660,9 +1698,17 @@ module malchin_kct_tb;
     class_access(5, 3, 0, 1'b0);
     class_finish(5, 3, 0, 1'b0);
 
-    // register port reset mid-pass
-    tag_pilot_from = start_slot;
+    // the held stream is dropped at the first pilot slot, and a new one updates every slot
+    tag_pilot_from = 0;
     send_strobes(1, 1'b1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      observation_random = shuffle(observation_random);
+      data = observation_random;
+      queue_observation(make_observation(0, 1'b1, slot / TAPS, slot % TAPS, {4'h0, data[11:0]},
+                                         {4'h0, data[27:16]}));
+    end
+
+    // register port reset mid-pass
     while (tag_slot < 500 && !finishing) begin
       @(posedge clk);
     end
@@ -1705,30 +1751,30 @@ module malchin_kct_tb;
       @(posedge clk);
     end
     repeat (40) @(posedge clk);
-    expect_read(ADDR_OBS_SKIPPED, 32'(start_slot), OKAY);
-    expect_read(ADDR_OBS_DROPPED, 32'h0, OKAY);
+    expect_read(ADDR_OBS_DROPPED, 32'(held_count), OKAY);
+    expect_read(ADDR_OBS_SKIPPED, 32'h0, OKAY);
     expect_read(ADDR_WAITS_ENDED, 32'h0, OKAY);
     expect_read(ADDR_STRB_OVERRUN, 32'h0, OKAY);
-    expect_read(ADDR_ERROR, (start_slot != 0) ? 32'h2 : 32'h0, OKAY);
+    expect_read(ADDR_ERROR, (held_count != 0) ? 32'h1 : 32'h0, OKAY);
     if (queue_head != queue_length) begin
       fail($sformatf("%0d observations were not taken", queue_length - queue_head));
     end
 
     // only CLEAR clears the counters
-    if (start_slot == 0) begin
-      fail("OBS_SKIPPED is 0, so the CTRL writes below cannot show a clear");
+    if (held_count == 0) begin
+      fail("OBS_DROPPED is 0, so the CTRL writes below cannot show a clear");
     end
     expect_write(ADDR_CTRL, 32'h0, 4'hF, OKAY);
     repeat (8) @(posedge clk);
-    expect_read(ADDR_OBS_SKIPPED, 32'(start_slot), OKAY);
+    expect_read(ADDR_OBS_DROPPED, 32'(held_count), OKAY);
     commit_configuration();
-    expect_read(ADDR_OBS_SKIPPED, 32'(start_slot), OKAY);
+    expect_read(ADDR_OBS_DROPPED, 32'(held_count), OKAY);
     expect_write(ADDR_CTRL, CTRL_INIT, 4'hF, OKAY);
     poll_register(ADDR_STATUS, 32'h22, 32'h0, "the init sweep");
-    expect_read(ADDR_OBS_SKIPPED, 32'(start_slot), OKAY);
+    expect_read(ADDR_OBS_DROPPED, 32'(held_count), OKAY);
     expect_write(ADDR_CTRL, CTRL_CLEAR, 4'hF, OKAY);
     poll_register(ADDR_STATUS, 32'h04, 32'h0, "the counter clear");
-    expect_read(ADDR_OBS_SKIPPED, 32'h0, OKAY);
+    expect_read(ADDR_OBS_DROPPED, 32'h0, OKAY);
   endtask
 
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data);
@@ -1799,16 +1845,8 @@ module malchin_kct_tb;
     end
   endtask
 
-  // main sequence
-  initial begin : main
-    cycle = 0;
-    progress_cycle = 0;
-    error_count = 0;
-    first_error = "";
-    finishing = 1'b0;
-    completed = 1'b0;
-    monitor_enabled = 1'b0;
-    run_started = 1'b0;
+  // state of one case
+  task automatic clear_case_state();
     stim_position = 0;
     passes_requested = 0;
     configured = 1'b0;
@@ -1816,8 +1854,8 @@ module malchin_kct_tb;
     observations_in_pass = 0;
     queue_length = 0;
     queue_head = 0;
-    flush_request = 0;
-    flush_done = 0;
+    must_take = 0;
+    release_limit = 0;
     gap_left = 0;
     reset_edge_offers = 0;
     strobe_risk_pass = -1;
@@ -1862,16 +1900,36 @@ module malchin_kct_tb;
     copy_after = -1;
     copy_pass = -1;
     copy_checked = 1'b0;
-    figures_ready = 1'b0;
     stim_length = 0;
     estimate_length = 0;
     report_length = 0;
+  endtask
+
+  function automatic bit vector_case(input string name);
+    return name == "workload" || name == "errors" || name == "extremes" || name == "class" || name == "core_reset"
+           || name == "reg_reset" || name == "symbols" || name == "mantissas" || name == "held_reset"
+           || name == "late_duplicate";
+  endfunction
+
+  // main sequence
+  initial begin : main
+    int from;
+    cycle = 0;
+    progress_cycle = 0;
+    error_count = 0;
+    first_error = "";
+    finishing = 1'b0;
+    completed = 1'b0;
+    monitor_enabled = 1'b0;
+    run_started = 1'b0;
+    figures_ready = 1'b0;
     error_cycle = 0;
     write_addresses = 0;
     write_data = 0;
     write_responses = 0;
     read_addresses = 0;
     read_responses = 0;
+    clear_case_state();
 
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -1889,7 +1947,7 @@ module malchin_kct_tb;
     axi_araddr = '0;
     axi_rready = 1'b1;
 
-    // run selection
+    // run selection; a list of vector cases runs them in turn, each after a reset of both sides
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1908,58 +1966,82 @@ module malchin_kct_tb;
     stall_mode = (test_name == "stalls");
     throttle_mode = (test_name == "bank_conflict");
     figure_mode = (test_name == "workload");
-    case_name = (stall_mode || throttle_mode) ? "workload" : test_name;
-    if (!tag_mode && test_name != "workload" && test_name != "stalls" && test_name != "bank_conflict" &&
-        test_name != "errors" && test_name != "extremes" && test_name != "class" && test_name != "core_reset" &&
-        test_name != "reg_reset" && test_name != "symbols" && test_name != "mantissas") begin
-      fail($sformatf("unknown test %s", test_name));
+    from = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name[n] == ",") begin
+        case_names.push_back(test_name.substr(from, n - 1));
+        from = n + 1;
+      end
+    end
+    if (stall_mode || throttle_mode) begin
+      case_names[0] = "workload";
+    end
+    if (!tag_mode) begin
+      foreach (case_names[n]) begin
+        if (!vector_case(case_names[n])) begin
+          fail($sformatf("unknown test %s", case_names[n]));
+        end
+      end
     end
     $display("test %s, clk period %0.5f ns", test_name, period_ns);
-
-    if (error_count == 0 && !tag_mode) begin
-      load_case(case_name);
-    end
-    cycle_limit = tag_mode ? 200000 : 60000 + 6 * longint'(estimate_length) + 2 * longint'(stim_length);
-    // the toggling goes at the tail of a later full-pilot pass, so that its backlog runs into the next pass
-    if (throttle_mode && error_count == 0) begin
-      throttle_pass = full_pilot_pass(-1);
-      toggle_pass = full_pilot_pass(throttle_pass);
-      toggle_start = SLOTS - 64;
-      if (toggle_pass < 0) begin
-        toggle_pass = throttle_pass + 1;
-        toggle_start = 0;
-      end
-      if (throttle_pass < 0 || expected_taps[toggle_pass + 1] != SLOTS) begin
-        fail("the workload needs a full-pilot pass and a full pass after the toggled one");
-      end
-    end
-
-    // reset both sides
     repeat (4) @(posedge clk);
     monitor_enabled = 1'b1;
-    repeat (4) @(posedge clk);
-    @(posedge reg_clk);
-    settle();
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    repeat (8) @(posedge clk);
-    progress_cycle = cycle;
-    run_started = 1'b1;
 
-    if (error_count == 0) begin
-      if (tag_mode) begin
-        run_register_test();
-      end else begin
-        run_stim();
-        if (figure_mode && error_count == 0) begin
-          compute_figures();
+    foreach (case_names[number]) begin
+      if (error_count != 0) begin
+        break;
+      end
+      if (number > 0) begin
+        run_started = 1'b0;
+        repeat (2) @(posedge clk);
+        settle();
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        clear_case_state();
+      end
+      if (!tag_mode) begin
+        load_case(case_names[number]);
+      end
+      cycle_limit = cycle + (tag_mode ? 200000 : 60000 + 6 * longint'(estimate_length) + 2 * longint'(stim_length));
+      // the toggling goes at the tail of a later full-pilot pass, so that its backlog runs into the next pass
+      if (throttle_mode && error_count == 0) begin
+        throttle_pass = full_pilot_pass(-1);
+        toggle_pass = full_pilot_pass(throttle_pass);
+        toggle_start = SLOTS - 64;
+        if (toggle_pass < 0) begin
+          toggle_pass = throttle_pass + 1;
+          toggle_start = 0;
         end
-        if (throttle_mode && error_count == 0) begin
-          check_pass_rate(throttle_pass, "half-rate start");
-          if (!toggle_done) begin
-            fail("est_ready was never toggled");
+        if (throttle_pass < 0 || expected_taps[toggle_pass + 1] != SLOTS) begin
+          fail("the workload needs a full-pilot pass and a full pass after the toggled one");
+        end
+      end
+
+      // reset both sides
+      repeat (4) @(posedge clk);
+      @(posedge reg_clk);
+      settle();
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      repeat (8) @(posedge clk);
+      progress_cycle = cycle;
+      run_started = 1'b1;
+
+      if (error_count == 0) begin
+        if (tag_mode) begin
+          run_register_test();
+        end else begin
+          run_stim();
+          if (figure_mode && error_count == 0) begin
+            compute_figures();
           end
-          check_pass_rate(toggle_pass + 1, "after est_ready toggling");
+          if (throttle_mode && error_count == 0) begin
+            check_pass_rate(throttle_pass, "half-rate start");
+            if (!toggle_done) begin
+              fail("est_ready was never toggled");
+            end
+            check_pass_rate(toggle_pass + 1, "after est_ready toggling");
+          end
         end
       end
     end
