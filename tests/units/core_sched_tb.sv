@@ -97,6 +97,7 @@ module core_sched_tb;
   logic             head_pilot;
   logic [1:0]       obs_held;
   logic             ready_unused;
+  logic             offered;
   logic             credit_return;
   logic             issue;
   logic [BW-1:0]    issue_bank;
@@ -131,11 +132,11 @@ module core_sched_tb;
   obs_in #(.TAPS(TAPS)) u_obs_in (
     .clk, .rst_n, .core_reset, .scan_en(1'b0), .obs_valid, .obs_ready, .obs_i, .obs_q, .obs_link, .obs_tap,
     .obs_symbol, .obs_pilot, .ready_next, .head_pop, .head_valid, .head_source, .source_tag, .source_symbol,
-    .head_i, .head_q, .head_pilot, .held(obs_held), .ready_unused
+    .head_i, .head_q, .head_pilot, .held(obs_held), .ready_unused, .offered
   );
 
   pass_sched #(.TAPS(TAPS)) u_pass_sched (
-    .clk, .core_reset, .core_in_reset, .scan_en(1'b0), .strb_symbol, .strb_slot, .head_valid, .head_source,
+    .clk, .core_reset, .core_in_reset, .scan_en(1'b0), .strb_symbol, .strb_slot, .offered, .head_valid, .head_source,
     .source_tag, .source_symbol, .head_i, .head_q, .head_pilot, .obs_held, .obs_ready, .ready_unused, .head_pop,
     .ready_next, .pilots(active_pilots), .cfg_load, .credit_return, .issue, .issue_bank, .issue_row, .iss_valid,
     .iss_link, .iss_tap, .iss_bank, .iss_update, .iss_yi, .iss_yq, .sweep_start, .sweep_busy, .class_start,
@@ -192,33 +193,34 @@ module core_sched_tb;
     logic        pilot;
   } observation_t;
 
-  observation_t offered [$];
+  observation_t source [$];
   observation_t model_queue [$];
   longint       accepted_at [int];
+  bit           offer_in_reset = 1'b0;
 
   always @(negedge clk) begin
-    obs_valid = rst_n && offered.size() > 0;
+    obs_valid = (rst_n || offer_in_reset) && source.size() > 0;
     if (obs_valid) begin
-      obs_i = offered[0].value;
-      obs_q = ~offered[0].value;
-      obs_link = 6'(offered[0].link);
-      obs_tap = TW'(offered[0].tap);
-      obs_symbol = offered[0].symbol;
-      obs_pilot = offered[0].pilot;
+      obs_i = source[0].value;
+      obs_q = ~source[0].value;
+      obs_link = 6'(source[0].link);
+      obs_tap = TW'(source[0].tap);
+      obs_symbol = source[0].symbol;
+      obs_pilot = source[0].pilot;
     end
   end
 
   always @(posedge clk) begin
     if (obs_valid && obs_ready) begin
-      accepted_at[offered[0].link * TAPS + offered[0].tap] = cycle;
-      void'(offered.pop_front());
+      accepted_at[source[0].link * TAPS + source[0].tap] = cycle;
+      void'(source.pop_front());
     end
   end
 
   function automatic void add_observation(int link, int tap, logic [3:0] symbol, bit pilot, int value);
     observation_t observation;
     observation = '{value: 16'(value), link: link, tap: tap, symbol: symbol, pilot: pilot};
-    offered.push_back(observation);
+    source.push_back(observation);
     model_queue.push_back(observation);
   endfunction
 
@@ -239,6 +241,10 @@ module core_sched_tb;
   int                        model_dropped = 0;
   int                        model_skipped = 0;
   int                        model_waits = 0;
+  logic [3:0]                record_symbol = '0;
+  int                        record_tag = 0;
+  bit                        record_closed = 1'b0;
+  bit                        held_offer = 1'b0;
 
   function automatic void model_sweep();
     for (int n = 0; n < SLOTS; n++) begin
@@ -274,7 +280,14 @@ module core_sched_tb;
           head = model_queue[0];
           distance = (int'(head.symbol) - int'(symbol) + 28) % 14;
           tag = head.link * TAPS + head.tap;
-          if (distance >= 7 || (distance == 0 && tag < n)) begin
+          if (held_offer || (record_closed && head.symbol == record_symbol && tag >= record_tag)) begin
+            void'(model_queue.pop_front());
+            model_dropped++;
+            held_offer = 1'b0;
+            record_symbol = head.symbol;
+            record_tag = tag;
+            record_closed = 1'b1;
+          end else if (distance >= 7 || (distance == 0 && tag < n)) begin
             void'(model_queue.pop_front());
             model_dropped++;
           end else if (distance >= 1) begin
@@ -288,6 +301,9 @@ module core_sched_tb;
             void'(model_queue.pop_front());
             update = head.pilot;
             value = head.value;
+            record_symbol = head.symbol;
+            record_tag = tag;
+            record_closed = 1'b0;
             break;
           end
         end
@@ -298,6 +314,7 @@ module core_sched_tb;
       end
       expected.push_back('{slot: n, xi: model_xi[n], xq: model_xq[n], pilot: update});
     end
+    record_closed = 1'b1;
   endfunction
 
   function automatic void add_pass_observations(logic [3:0] symbol, int value);
@@ -438,6 +455,7 @@ module core_sched_tb;
       tick();
     end
     model_pilots = shadow_pilots;
+    record_closed = 1'b0;
   endtask
 
   task automatic class_access(bit write, int link, int tap, int value);
@@ -621,6 +639,7 @@ module core_sched_tb;
     tick(3);
     commit_req = !commit_req;
     model_pilots = shadow_pilots;
+    record_closed = 1'b0;
     model_pass(3, 1'b0);
     strobe();
     symbol_now = 3;
@@ -698,12 +717,49 @@ module core_sched_tb;
     check(!obs_ready && !est_valid, "ready and valid low in reset");
     rst_n = 1'b1;
     expected.delete();
+    record_symbol = '0;
+    record_tag = 0;
+    record_closed = 1'b0;
     tick(5);
     check(!core_configured && !core_running && !commit_ack && count_waits_ended == 0 && core_symbol == 13,
           "state after a core reset");
     strobe();
     tick(20);
     check(!core_running, "no pass after a core reset until a commit");
+
+    // two observations of symbol 4 offered through a core reset, then a repeat of the last observation of
+    // symbol 4 that waits for the next slot's pass 4
+    shadow_pilots = '0;
+    shadow_pilots[0][4] = 1'b1;
+    add_observation(0, 3, 4, 1'b1, 100);
+    add_observation(0, 4, 4, 1'b1, 101);
+    offer_in_reset = 1'b1;
+    rst_n = 1'b0;
+    tick(4);
+    rst_n = 1'b1;
+    offer_in_reset = 1'b0;
+    record_closed = 1'b0;
+    held_offer = 1'b1;
+    tick(4);
+    check(held_offer == u_pass_sched.held_offer, "observation offered through a core reset is seen");
+    mark = count_dropped;
+    for (int n = 0; n < 4; n++) begin
+      strobe();
+    end
+    commit();
+    while (core_initializing || !u_pass_sched.drained) begin
+      tick();
+    end
+    model_sweep();
+    symbol_now = 3;
+    add_pass_observations(4, 7000);
+    add_observation(15, TAPS - 1, 4, 1'b1, 7777);
+    add_pass_observations(4, 8000);
+    run_passes(SYMBOLS + 1);
+    check(source.size() == 0 && model_queue.size() == 0, "every observation taken");
+    check(count_dropped == 16'(mark + 3) && count_skipped == 0 && count_waits_ended == 0,
+          "held observations and the late repeat dropped");
+    check_memory("observations held through a reset and a late repeat");
 
     check(wrong_estimates == 0, $sformatf("%0d estimates in order and bit-exact", estimates));
     $display("%0d passed, %0d failed", passed, failed);
