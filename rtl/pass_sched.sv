@@ -143,8 +143,10 @@ module pass_sched
 
   assign head_same = !head_later && !head_earlier;
 
-  // last observation taken, and whether its pass has ended
+  // last stream: the last observation consumed or dropped as stale, and whether its pass has ended
   logic              held_offer;
+  logic              last_valid;
+  logic              last_taken;
   logic              last_closed;
   logic [3:0]        last_symbol;
   logic [TAG_W-1:0]  last_tag;
@@ -153,7 +155,8 @@ module pass_sched
   always_comb begin
     head_closed = held_offer;
     for (int k = 0; k < 3; k++) begin
-      head_closed |= last_closed && head_source[k] && source_symbol[k] == last_symbol && source_tag[k] >= last_tag;
+      head_closed |= last_valid && last_closed && head_source[k] && source_symbol[k] == last_symbol
+                     && (source_tag[k] > last_tag || (last_taken && source_tag[k] == last_tag));
     end
   end
 
@@ -316,10 +319,13 @@ module pass_sched
 
   // The symbol number alone cannot tell an observation 8 or more symbols old from a current or later one, so
   // the stream of the last observation taken is closed when its pass ends, and an observation that continues it
-  // is dropped. An observation offered through a core reset starts such a stream.
+  // is dropped. A repeat of a consumed observation continues its stream. An observation offered through a core
+  // reset starts such a stream, and a new stream may start at its tag.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       held_offer <= offered;
+      last_valid <= 1'b0;
+      last_taken <= 1'b0;
       last_closed <= 1'b0;
       last_symbol <= '0;
       last_tag <= '0;
@@ -335,11 +341,16 @@ module pass_sched
             last_tag <= source_tag[k];
           end
         end
+        last_taken <= matched;
       end
 
       if (cfg_load) begin
-        last_closed <= 1'b0;
-      end else if (pass_end || (stale && head_closed)) begin
+        last_valid <= 1'b0;
+      end else if (head_pop && (head_closed || matched)) begin
+        last_valid <= 1'b1;
+      end
+
+      if (pass_end || (stale && head_closed)) begin
         last_closed <= 1'b1;
       end else if (head_pop && matched) begin
         last_closed <= 1'b0;
