@@ -60,7 +60,7 @@
       "+test=extremes",
       "+test=class,reg_reset",
       "+test=core_reset",
-      "+test=held_reset,late_duplicate",
+      "+test=held_reset,late_duplicate,first_stream",
       "+test=axi",
       "+test=symbols",
       "+test=mantissas"

@@ -517,6 +517,29 @@ def held_reset():
     stim.commit()
     stim.observe(next_pass(strb_slot=True))
     stim.observe(next_pass())
+
+    stim.end()
+    return stim.ops
+
+
+# the first passes end before any observation is taken, and the first stream is symbol 0's
+def first_stream():
+    cfg = workload_config([0x0000, 0x0001, 0x0000, 0x0000])
+    classes = [0] * (model.LINKS * TAPS)
+    channel = Channel(97, classes, [0.004, 0.006, 0.010, 0.016])
+    stim = Stimulus()
+    stim.strobe()
+    setup(stim, cfg, classes)
+
+    def next_pass(strb_slot=False):
+        symbol = stim.strobe(strb_slot)
+        channel.step()
+        return pilot_observations(channel, cfg, symbol)
+
+    for _ in range(model.SYMBOLS - 1):
+        stim.observe(next_pass())
+    stim.observe(next_pass(strb_slot=True))
+    stim.observe(next_pass())
     stim.end()
     return stim.ops
 
@@ -747,6 +770,7 @@ CASE_LIST = [
     ("reg_reset", reg_reset, TAPS),
     ("held_reset", held_reset, TAPS),
     ("late_duplicate", late_duplicate, TAPS),
+    ("first_stream", first_stream, TAPS),
     ("workload28", workload28, 28),
     ("symbols", symbols, TAPS),
     ("mantissas", mantissas, TAPS),

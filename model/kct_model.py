@@ -202,7 +202,7 @@ class Core:
         self.symbol = RESET_SYMBOL
         self.counts = [0, 0, 0, 0]
         self.queue = deque()
-        self.record = (0, 0)
+        self.record = None
         self.record_closed = False
         self.held_offer = False
         self.pending = None
@@ -240,7 +240,7 @@ class Core:
                 self.queue.popleft()
                 self.count(DROPPED)
                 self.held_offer = False
-                self.record = (head.symbol, tag)
+                self.record = (head.symbol, tag, False)
                 self.record_closed = True
                 continue
             distance = (head.symbol - symbol) % SYMBOLS
@@ -258,17 +258,21 @@ class Core:
                 self.count(SKIPPED)
                 return False
             self.queue.popleft()
-            self.record = (head.symbol, tag)
+            self.record = (head.symbol, tag, True)
             self.record_closed = False
             return (head.i, head.q) if head.pilot else False
 
     # the 4-bit symbol cannot tell an observation 8 or more symbols old from a current one, so the stream of the
     # last observation taken is closed when its pass ends, and the first head after a reset that found an
-    # observation offered starts a closed stream of its own
+    # observation offered starts a closed stream of its own. a repeat of a consumed observation continues its
+    # stream, while a new stream may start at the tag of a dropped one
     def continues_record(self, head, tag):
         if self.held_offer:
             return True
-        return self.record_closed and head.symbol == self.record[0] and tag >= self.record[1]
+        if self.record is None or not self.record_closed:
+            return False
+        symbol, last_tag, taken = self.record
+        return head.symbol == symbol and (tag > last_tag or (taken and tag == last_tag))
 
     def run_pass(self, job):
         number = self.passes
@@ -357,7 +361,7 @@ class Core:
     def commit(self):
         self.active = Config(self.shadow)
         self.configured = True
-        self.record_closed = False
+        self.record = None
         if self.sweep_due:
             self.sweep()
             self.sweep_due = False
@@ -375,7 +379,7 @@ class Core:
             obs.mode = KEPT
         self.queue.extend(held)
         self.held_offer = bool(held)
-        self.record = (0, 0)
+        self.record = None
         self.record_closed = False
         self.active = Config()
         self.configured = False

@@ -1908,7 +1908,7 @@ module malchin_kct_tb;
   function automatic bit vector_case(input string name);
     return name == "workload" || name == "errors" || name == "extremes" || name == "class" || name == "core_reset"
            || name == "reg_reset" || name == "symbols" || name == "mantissas" || name == "held_reset"
-           || name == "late_duplicate";
+           || name == "late_duplicate" || name == "first_stream";
   endfunction
 
   // main sequence

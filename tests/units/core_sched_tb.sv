@@ -244,6 +244,8 @@ module core_sched_tb;
   logic [3:0]                record_symbol = '0;
   int                        record_tag = 0;
   bit                        record_closed = 1'b0;
+  bit                        record_valid = 1'b0;
+  bit                        record_taken = 1'b0;
   bit                        held_offer = 1'b0;
 
   function automatic void model_sweep();
@@ -280,12 +282,15 @@ module core_sched_tb;
           head = model_queue[0];
           distance = (int'(head.symbol) - int'(symbol) + 28) % 14;
           tag = head.link * TAPS + head.tap;
-          if (held_offer || (record_closed && head.symbol == record_symbol && tag >= record_tag)) begin
+          if (held_offer || (record_valid && record_closed && head.symbol == record_symbol
+                             && (tag > record_tag || (record_taken && tag == record_tag)))) begin
             void'(model_queue.pop_front());
             model_dropped++;
             held_offer = 1'b0;
             record_symbol = head.symbol;
             record_tag = tag;
+            record_valid = 1'b1;
+            record_taken = 1'b0;
             record_closed = 1'b1;
           end else if (distance >= 7 || (distance == 0 && tag < n)) begin
             void'(model_queue.pop_front());
@@ -303,6 +308,8 @@ module core_sched_tb;
             value = head.value;
             record_symbol = head.symbol;
             record_tag = tag;
+            record_valid = 1'b1;
+            record_taken = 1'b1;
             record_closed = 1'b0;
             break;
           end
@@ -455,7 +462,7 @@ module core_sched_tb;
       tick();
     end
     model_pilots = shadow_pilots;
-    record_closed = 1'b0;
+    record_valid = 1'b0;
   endtask
 
   task automatic class_access(bit write, int link, int tap, int value);
@@ -639,7 +646,7 @@ module core_sched_tb;
     tick(3);
     commit_req = !commit_req;
     model_pilots = shadow_pilots;
-    record_closed = 1'b0;
+    record_valid = 1'b0;
     model_pass(3, 1'b0);
     strobe();
     symbol_now = 3;
@@ -717,9 +724,7 @@ module core_sched_tb;
     check(!obs_ready && !est_valid, "ready and valid low in reset");
     rst_n = 1'b1;
     expected.delete();
-    record_symbol = '0;
-    record_tag = 0;
-    record_closed = 1'b0;
+    record_valid = 1'b0;
     tick(5);
     check(!core_configured && !core_running && !commit_ack && count_waits_ended == 0 && core_symbol == 13,
           "state after a core reset");
@@ -738,7 +743,7 @@ module core_sched_tb;
     tick(4);
     rst_n = 1'b1;
     offer_in_reset = 1'b0;
-    record_closed = 1'b0;
+    record_valid = 1'b0;
     held_offer = 1'b1;
     tick(4);
     check(held_offer == u_pass_sched.held_offer, "observation offered through a core reset is seen");
@@ -760,6 +765,38 @@ module core_sched_tb;
     check(count_dropped == 16'(mark + 3) && count_skipped == 0 && count_waits_ended == 0,
           "held observations and the late repeat dropped");
     check_memory("observations held through a reset and a late repeat");
+
+    // the first observation of symbol 4 offered through a core reset, then a new stream of symbol 4 from its tag
+    add_observation(0, 0, 4, 1'b1, 300);
+    offer_in_reset = 1'b1;
+    rst_n = 1'b0;
+    // the register port cancels its requests in a core reset
+    commit_req = 1'b0;
+    init_req = 1'b0;
+    clear_req = 1'b0;
+    class_req = 1'b0;
+    tick(4);
+    rst_n = 1'b1;
+    offer_in_reset = 1'b0;
+    record_valid = 1'b0;
+    held_offer = 1'b1;
+    tick(4);
+    mark = count_dropped;
+    for (int n = 0; n < 4; n++) begin
+      strobe();
+    end
+    commit();
+    while (core_initializing || !u_pass_sched.drained) begin
+      tick();
+    end
+    model_sweep();
+    symbol_now = 3;
+    add_pass_observations(4, 9000);
+    run_passes(1);
+    check(source.size() == 0 && model_queue.size() == 0, "every observation taken after the single held one");
+    check(count_dropped == 16'(mark + 1) && count_skipped == 0 && count_waits_ended == 0,
+          "single held observation dropped, the new stream from its tag taken");
+    check_memory("new stream from the tag of a held observation");
 
     check(wrong_estimates == 0, $sformatf("%0d estimates in order and bit-exact", estimates));
     $display("%0d passed, %0d failed", passed, failed);
