@@ -44,8 +44,8 @@ foreach clock [get_clocks *] {
   if { $count == 0 } {
     utl::error FLW 962 "clock $name reaches no flop"
   }
-  # The shift mode's case analysis on scan_en disables the CLK to GCLK arcs of the clock gates in OpenSTA, so
-  # the gated flops have no arrival there. They are left out of the mean and counted in the note.
+  # Neither mode holds a clock gate's enable high, which in OpenSTA stops the clock at the gate. A flop left
+  # without an arrival by such a constraint is kept out of the mean and counted in the note.
   if { $unclocked } {
     utl::warn FLW 967 "$unclocked flops of $name have no clock arrival in the $mode mode"
   }
