@@ -17,6 +17,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: synth floorplan place images clean ci-flow flow-gates check-floorplan check-floorplan-fails
+.PHONY: check-hold-coverage check-hold-coverage-fails
 .PHONY: cts grt route eco eco-variant final images-final views signoff hold-margin spare-trial
 
 synth floorplan:
@@ -61,7 +62,33 @@ check-floorplan-fails: place
 	grep "^FAIL 1 cells of the don't-use master HB1xp67" $(REPORTS)/check_floorplan_dont_use.log
 	grep "^FAIL .* scan flops have SE off scan_en" $(REPORTS)/check_floorplan_dont_use.log
 
-ci-flow: flow-gates check-floorplan check-floorplan-fails
+# The hold-margin script on the placed database, without parasitics, must time every register in both modes, and
+# must fail with its own message on the shift mode of before, which held scan_en high and so stopped the clock at
+# every clock gate.
+HOLD_COVERAGE := $(REPORTS)/hold_coverage
+
+check-hold-coverage: place
+	rm -rf $(HOLD_COVERAGE)
+	mkdir -p $(HOLD_COVERAGE)
+	for mode in func shift; do \
+	  HOLD_MARGIN_ODB=$(RESULTS)/3_place.odb HOLD_MARGIN_SPEF=none HOLD_MARGIN_CORNER=SS HOLD_MARGIN_MODE=$$mode \
+	    HOLD_MARGIN_OUT=$(HOLD_COVERAGE) openroad -no_splash -exit -threads 4 scripts/hold_margin.tcl \
+	    > $(HOLD_COVERAGE)/$$mode.log 2>&1 || { tail -n 5 $(HOLD_COVERAGE)/$$mode.log; exit 1; }; \
+	  grep -Ex "registers timed: ([0-9]+) of \1" $(HOLD_COVERAGE)/hold_$${mode}_SS.txt || exit 1; \
+	done
+
+check-hold-coverage-fails: place
+	mkdir -p $(HOLD_COVERAGE)_held
+	sed '/^# derates$$/i set_case_analysis 1 [get_ports scan_en]' constraints/shift.sdc \
+	  > $(HOLD_COVERAGE)_held/shift_scan_en_high.sdc
+	grep -q "^set_case_analysis 1 \[get_ports scan_en\]$$" $(HOLD_COVERAGE)_held/shift_scan_en_high.sdc
+	! HOLD_MARGIN_ODB=$(RESULTS)/3_place.odb HOLD_MARGIN_SPEF=none HOLD_MARGIN_CORNER=SS HOLD_MARGIN_MODE=shift \
+	  HOLD_MARGIN_SDC=$(HOLD_COVERAGE)_held/shift_scan_en_high.sdc HOLD_MARGIN_OUT=$(HOLD_COVERAGE)_held \
+	  openroad -no_splash -exit -threads 4 scripts/hold_margin.tcl > $(HOLD_COVERAGE)_held/shift.log 2>&1
+	grep "^registers timed: " $(HOLD_COVERAGE)_held/shift.log
+	grep "^FAIL .* registers have no clock arrival in the shift mode" $(HOLD_COVERAGE)_held/shift.log
+
+ci-flow: flow-gates check-floorplan check-floorplan-fails check-hold-coverage check-hold-coverage-fails
 
 # clock tree, with the clock report at each corner
 cts:
@@ -146,7 +173,8 @@ views-only:
 	cp $(VIEWS_FROM)/6_final.gds $(VIEWS)/malchin_kct.gds
 	scripts/check_views.sh $(VIEWS)
 
-# hold margin for a chip that times the block flat, at each corner and mode, two sessions at a time
+# hold margin for a chip that times the block flat, at each corner and mode, two sessions at a time. Each report
+# must time every register and count no endpoint under the bound.
 HOLD_MARGIN_BOUND_PS := 6
 HOLD_MARGIN_OUT := $(CURDIR)/build/hold_margin
 
@@ -165,7 +193,10 @@ hold-margin:
 	status=0; \
 	for corner in FF SS TT; do \
 	  for mode in func shift; do \
-	    grep -qx "endpoints under $(HOLD_MARGIN_BOUND_PS) ps: 0" $(HOLD_MARGIN_OUT)/hold_$${mode}_$$corner.txt \
+	    summary=$(HOLD_MARGIN_OUT)/hold_$${mode}_$$corner.txt; \
+	    grep -Eqx "registers timed: ([0-9]+) of \1" $$summary \
+	      || { echo "hold margin: $$mode $$corner has registers without a clock arrival, or no coverage line"; status=1; }; \
+	    grep -qx "endpoints under $(HOLD_MARGIN_BOUND_PS) ps: 0" $$summary \
 	      || { echo "hold margin: $$mode $$corner has endpoints under $(HOLD_MARGIN_BOUND_PS) ps, or no report"; status=1; }; \
 	  done; \
 	done; \

@@ -1,15 +1,19 @@
 # Hold margin by endpoint: counts the endpoints of the signed database whose hold slack lies under a bound, by clock
 # and by unit, at one corner and in one mode in its sign-off form (the functional mode with scan_en held at 0, or
-# the shift mode), with the clock tree propagated (::clock_tree_built, which the SDC's port budgets read; without
-# it the clocks stay ideal). It also splits each of those endpoints into clock skew and data path.
+# the shift mode with scan_en free), with the clock tree propagated (::clock_tree_built, which the SDC's port
+# budgets read; without it the clocks stay ideal). It also splits each of those endpoints into clock skew and data
+# path.
 #
 #   HOLD_MARGIN_ODB=... HOLD_MARGIN_SPEF=... [HOLD_MARGIN_CORNER=FF] [HOLD_MARGIN_MODE=func] \
-#     [HOLD_MARGIN_BOUND_PS=10] [HOLD_MARGIN_OUT=build/hold_margin] openroad -no_splash -exit -threads 4 \
-#     scripts/hold_margin.tcl
+#     [HOLD_MARGIN_SDC=constraints/MODE.sdc] [HOLD_MARGIN_BOUND_PS=10] [HOLD_MARGIN_OUT=build/hold_margin] \
+#     openroad -no_splash -exit -threads 4 scripts/hold_margin.tcl
 #
-# It is a report, not a check: it passes nothing and fails nothing about the design. It stops with an error on a
-# missing input, on a corner without exactly one Liberty file for each cell group, and on an endpoint line it
-# cannot parse.
+# It first checks what the count covers. A register (a flop, a latch or an SRAM) counts as timed when its clock pin
+# has early and late arrivals of both edges, since one without them drops out of the count unseen. The script
+# prints "registers timed: N of M" and, when N is short of M, a FAIL line, and exits 1. The endpoint count itself
+# is a report that make hold-margin judges. HOLD_MARGIN_SPEF=none times without wire parasitics, for a database
+# that has no extraction yet. Missing inputs, a corner without exactly one Liberty file for each cell group and an
+# endpoint line it cannot parse stop it with an error.
 set project [file normalize [file join [file dirname [info script]] ..]]
 
 proc required { name } {
@@ -30,9 +34,14 @@ proc optional { name default } {
 }
 
 set odb [required HOLD_MARGIN_ODB]
-set spef [required HOLD_MARGIN_SPEF]
+if { [optional HOLD_MARGIN_SPEF ""] eq "none" } {
+  set spef none
+} else {
+  set spef [required HOLD_MARGIN_SPEF]
+}
 set corner [optional HOLD_MARGIN_CORNER FF]
 set mode [optional HOLD_MARGIN_MODE func]
+set sdc [optional HOLD_MARGIN_SDC $project/constraints/$mode.sdc]
 set bound [optional HOLD_MARGIN_BOUND_PS 10]
 set out_dir [optional HOLD_MARGIN_OUT $project/build/hold_margin]
 if { $corner ni {SS TT FF} } {
@@ -54,10 +63,55 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $odb
-read_spef $spef
+if { $spef ne "none" } {
+  read_spef $spef
+}
+if { ![file readable $sdc] } {
+  error "hold margin: the SDC $sdc cannot be read"
+}
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc $project/constraints/$mode.sdc
+read_sdc $sdc
+
+set summary [open $out_dir/hold_${mode}_${corner}.txt w]
+proc say { stream text } {
+  puts $text
+  puts $stream $text
+}
+
+# registers with a clock arrival, by the clocks that reach them
+proc arrives { pin } {
+  foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+    set time [get_property $pin $property]
+    if { ![string is double -strict $time] || abs($time) > 1e20 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  if { ![arrives $pin] } {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+say $summary "registers timed: [expr { [llength $registers] - [llength $unclocked] }] of [llength $registers]"
+foreach clock [all_clocks] {
+  set pins [all_registers -clock [get_name $clock] -clock_pins]
+  set timed 0
+  foreach pin $pins {
+    incr timed [arrives $pin]
+  }
+  say $summary "  [get_name $clock]: $timed of [llength $pins]"
+}
+if { [llength $unclocked] } {
+  say $summary "FAIL [llength $unclocked] registers have no clock arrival in the $mode mode at $corner\
+    ([file tail $sdc]), among them [join [lrange [lsort $unclocked] 0 2] {, }]"
+  close $summary
+  exit 1
+}
 
 set report $out_dir/hold_${mode}_${corner}.rpt
 report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound -format end \
@@ -93,16 +147,12 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-set summary [open $out_dir/hold_${mode}_${corner}.txt w]
-proc say { stream text } {
-  puts $text
-  puts $stream $text
-}
 set none_found [regexp -line {^No paths found\.$} [exec cat $report]]
 if { $worst eq "" && !$none_found } {
   error "hold margin: no endpoint and no 'No paths found' in $report"
 }
-say $summary "hold slack under $bound ps at $corner in the $mode mode, [file tail $odb] with [file tail $spef]"
+set parasitics [expr { $spef eq "none" ? "no parasitics" : [file tail $spef] }]
+say $summary "hold slack under $bound ps at $corner in the $mode mode, [file tail $odb] with $parasitics"
 say $summary "worst hold slack under the bound: [expr { $worst eq "" ? "none" : "$worst ps" }]"
 set total 0
 foreach key [lsort -dictionary [dict keys $counts]] {
