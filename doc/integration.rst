@@ -44,7 +44,7 @@ checks.
      - One file for each mode and corner. Each stands alone and sources nothing. An input delay is the budget
        plus the mean clock arrival at the block's registers at that corner, and an output delay is the budget less
        it, both counted from the clock at the block's clock pin. The functional files hold ``scan_en`` at 0, the
-       shift files at 1, and every exception keeps its reason.
+       shift files leave it free so that its own paths are timed, and every exception keeps its reason.
    * - netlist
      - ``malchin_kct.v``
      - The scan-inserted Verilog netlist of the signed layout, without physical-only cells.
@@ -61,10 +61,10 @@ checks.
 
 The chip must route no signal over the block. Its signals use M2 to M7, and its supply straps take M5 to M9.
 
-In the shift mode OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so the registers behind
-the gates have no clock arrival there. The shift files count their mean arrival over the registers that keep a
-clock, and say so in a comment. Sign-off times those registers by its own means, and a chip that times the shift
-mode with OpenSTA and the shift SDC must allow for it.
+``scan_en`` is not held constant in the shift files. OpenSTA passes no clock through a clock gate whose ``SE`` is
+held at 1, so a chip must not add such a constant when it times the shift mode, or the registers behind the gates
+lose their clock arrival. Every register has a clock arrival in both modes, and the files of both modes count the
+mean arrival over all of the block's flops.
 
 Chain definitions
 ~~~~~~~~~~~~~~~~~
@@ -260,7 +260,9 @@ uncertainty is 30 ps and the hold uncertainty 8 ps. Cell and wire delays are der
 1.05 on late paths, and the SRAMs by 0.90 and 1.10.
 
 Sign-off holds ``scan_en`` at 0 in the functional mode, where its path to ``scan_out`` through the output gate
-would carry 510 ps of input and 510 ps of output delay in one period. That path is timed in the shift mode.
+would carry 510 ps of input and 510 ps of output delay in one period. In the shift mode ``scan_en`` is left free,
+and its paths to the ``SE`` pins of the flops and clock gates and to the ``scan_out`` gates are timed for setup
+and hold at the 10 ns shift period with the shift mode's 4.0 ns budgets.
 
 Liberty arcs against the block's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,11 +339,16 @@ so the chip's own derates must be applied to the block.
 Hold margin and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in both modes, and the
-``clk`` to ``reg_clk`` crossings at least 47 ps. The smallest hold slacks are +11.3 ps at SS, +10.8 ps at TT and
+Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in the functional mode, and
+the ``clk`` to ``reg_clk`` crossings at least 47 ps. The smallest hold slacks are +11.3 ps at SS, +10.8 ps at TT and
 +8.5 ps at FF (release run). The margin is there because a chip that times the block flat reads hold inside it
 worse than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
 ``reg_clk`` in its own session, while the constraint files keep the 8 ps of the specification.
+
+The release run's shift constraints held ``scan_en`` at 1, so its shift-mode count covered only the 271 of 7,230
+flops that kept a clock arrival, and that count must be taken again with the present shift constraints.
+``scripts/hold_margin.tcl`` prints how many registers it times in each mode and corner, and fails when any
+register has no clock arrival.
 
 The block was timed flat in a small top (``scripts/flat_hold.tcl``, ``runs/flat_hold.rst``), in which ``clk`` comes
 from a root port, ``reg_clk`` from a divide-by-two register on that root, and a register sits on every port. With
