@@ -4,8 +4,8 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan_en is left free rather than held high, so that the clock gates pass the clock to every register and its
-# paths to the SE pins and the scan_out gates are timed at the shift period.
+# scan_en is left free rather than held high, so that the clock gates pass the clock to every register and
+# scan_en's own paths to the SE pins and the scan_out gates are timed at the shift period.
 
 # derates
 set_timing_derate -early 0.95
