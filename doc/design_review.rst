@@ -95,8 +95,12 @@ Second review
        ran one pilot symbol late with every tag matching.
      - serious
      - Observations carry their symbol number (``obs_symbol``). One of an earlier symbol is dropped at the next pilot
-       slot, and one of a later symbol ends the pass's wait and stays for its own pass.
-     - ``core_reset`` (stale observations offered after the reset), ``errors``
+       slot, and one of a later symbol ends the pass's wait and stays for its own pass. Because the number alone
+       cannot tell an observation 8 or more symbols old from a current one, the stream of the last observation
+       taken is closed when its pass ends and an observation that continues it is dropped, and an observation
+       offered through a core reset starts such a stream (plan, Resynchronization).
+     - ``core_reset`` and ``held_reset`` (observations held through the reset), ``late_duplicate`` (a repeat and a
+       late stream before a pilot gap of 9 and 14 symbols), ``first_stream``, ``axi``, ``errors``
    * - 12
      - A gap pattern in the input put read and write-back in one bank every other cycle, and the conflict bubbles
        recreated the pattern, so the pass ran at half rate.
