@@ -105,7 +105,7 @@ The scheduler's record of the last stream (``last_valid``, ``last_taken``, ``las
 the RTL, and with it the numbering of the default draw. ``signoff run signoff/malchin_kct.toml --only
 lock,design,bench,coverage,mutants -j 4`` at commit 31e9d61 passed with 28 of 30 and 19 of 20. The survivors are
 16, 24 and 102, which are the faults argued below as 15, 23 and 102, so the arguments hold under the new numbers.
-Two mutants fell in the new record logic, and ``test=axi`` caught both. Coverage was 882 of 890 lines and 246 of 250
+Two mutants fell in the new record logic, and ``test=axi`` caught both. Coverage was 887 of 895 lines and 248 of 252
 branches.
 
 Survivors that cannot change an output
