@@ -455,6 +455,33 @@ module core_sched_tb;
     check(waited < 200000, "core goes idle");
   endtask
 
+  // core reset while the source offers its head, then four strobes, a commit and the sweep
+  task automatic reset_with_offer();
+    offer_in_reset = 1'b1;
+    rst_n = 1'b0;
+    // the register port cancels its requests in a core reset
+    commit_req = 1'b0;
+    init_req = 1'b0;
+    clear_req = 1'b0;
+    class_req = 1'b0;
+    tick(4);
+    rst_n = 1'b1;
+    offer_in_reset = 1'b0;
+    record_valid = 1'b0;
+    held_offer = 1'b1;
+    tick(4);
+    check(held_offer == u_pass_sched.held_offer, "observation offered through a core reset is seen");
+    for (int n = 0; n < 4; n++) begin
+      strobe();
+    end
+    commit();
+    while (core_initializing || !u_pass_sched.drained) begin
+      tick();
+    end
+    model_sweep();
+    symbol_now = 3;
+  endtask
+
   task automatic commit();
     tick();
     commit_req = !commit_req;
@@ -738,25 +765,8 @@ module core_sched_tb;
     shadow_pilots[0][4] = 1'b1;
     add_observation(0, 3, 4, 1'b1, 100);
     add_observation(0, 4, 4, 1'b1, 101);
-    offer_in_reset = 1'b1;
-    rst_n = 1'b0;
-    tick(4);
-    rst_n = 1'b1;
-    offer_in_reset = 1'b0;
-    record_valid = 1'b0;
-    held_offer = 1'b1;
-    tick(4);
-    check(held_offer == u_pass_sched.held_offer, "observation offered through a core reset is seen");
+    reset_with_offer();
     mark = count_dropped;
-    for (int n = 0; n < 4; n++) begin
-      strobe();
-    end
-    commit();
-    while (core_initializing || !u_pass_sched.drained) begin
-      tick();
-    end
-    model_sweep();
-    symbol_now = 3;
     add_pass_observations(4, 7000);
     add_observation(15, TAPS - 1, 4, 1'b1, 7777);
     add_pass_observations(4, 8000);
@@ -768,29 +778,8 @@ module core_sched_tb;
 
     // the first observation of symbol 4 offered through a core reset, then a new stream of symbol 4 from its tag
     add_observation(0, 0, 4, 1'b1, 300);
-    offer_in_reset = 1'b1;
-    rst_n = 1'b0;
-    // the register port cancels its requests in a core reset
-    commit_req = 1'b0;
-    init_req = 1'b0;
-    clear_req = 1'b0;
-    class_req = 1'b0;
-    tick(4);
-    rst_n = 1'b1;
-    offer_in_reset = 1'b0;
-    record_valid = 1'b0;
-    held_offer = 1'b1;
-    tick(4);
+    reset_with_offer();
     mark = count_dropped;
-    for (int n = 0; n < 4; n++) begin
-      strobe();
-    end
-    commit();
-    while (core_initializing || !u_pass_sched.drained) begin
-      tick();
-    end
-    model_sweep();
-    symbol_now = 3;
     add_pass_observations(4, 9000);
     run_passes(1);
     check(source.size() == 0 && model_queue.size() == 0, "every observation taken after the single held one");
