@@ -139,9 +139,11 @@ The landing checks, which CI runs:
 
 They run `signoff run signoff/malchin_kct.toml --only lock,design,bench,coverage,mutants`, the model's self-test,
 elaboration at 24 to 40 taps, a 28-tap workload, a four-state check after reset, the unit tests, the flow through
-placement with its gates and the floorplan check, `signoff run --early` on the placed database, the Vt share,
-utilization, and the scan shift simulation. Each of the four-state, Vt and outline checks is also run once on a
-bad input and must fail with its own message.
+placement with its gates, the floorplan check and the hold-margin script's register coverage in both modes,
+`signoff run --early` on the placed database, the Vt share, utilization, and the scan shift simulation. Each of
+the four-state, Vt, outline, floorplan and coverage checks is also run once on a bad input and must fail with its
+own message: the floorplan check on a macro out of its row, a missing spare and a don't-use delay cell on the scan
+enable, and the coverage check on a shift mode that holds `scan_en` high.
 
 The whole flow and sign-off, from a clean checkout to the GDS:
 
@@ -161,9 +163,9 @@ database with the routed database before the ECO (`scripts/write_spares.py --sam
 8 threads, most of it in the two detailed routes.
 
 `scripts/hold_margin.tcl` counts the endpoints whose hold slack lies under a bound at one corner and in one mode
-on the signed database, and splits each into clock skew and data path (its header gives the variables). It is a
-report. `make hold-margin` runs it at the six corners and modes and fails unless each count is 0 at 6 ps. One
-corner by hand:
+on the signed database, and splits each into clock skew and data path (its header gives the variables). It prints
+how many registers it times and fails when any register has no clock arrival. `make hold-margin` runs it at the
+six corners and modes and fails unless every register is timed and each count is 0 at 6 ps. One corner by hand:
 
     HOLD_MARGIN_ODB=build/flow/results/asap7/malchin_kct/eco/6_final.odb \
       HOLD_MARGIN_SPEF=build/flow/results/asap7/malchin_kct/eco/6_final.spef \
