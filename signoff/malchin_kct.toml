@@ -76,13 +76,12 @@ sources.VSS = [
 ]
 
 # The ECO repairs timing on the routed database by sizing and buffering, and leaves the spare cells as placed.
-# Legalization moves 9 of the 17 cells that its sizing resizes, by up to 0.97 um.
+# Legalization moves 3 of the 4 cells that its sizing resizes, by up to 1.40 um.
 [frozen]
 start = "build/flow/results/asap7/malchin_kct/base/5_2_route_drt.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
-except = ["_40364_", "_40846_", "_48500_", "_49162_", "_49176_", "_49956_", "_75957_",
-  "u_tap_store.class_step[0]$_SDFFE_PP0P_", "u_tap_store.gen_bank[2].ce$_SDFF_PP0_"]
-reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the cells excepted were resized by its setup repair and moved by up to 0.97 um in its legalization"
+except = ["_50018_", "_50027_", "_50826_"]
+reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the cells excepted were resized by its setup repair and moved by up to 1.40 um in its legalization"
 
 # hand-off views, written by make views from the signed database
 [[rebuilt]]

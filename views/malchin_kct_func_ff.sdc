@@ -50,32 +50,32 @@ set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* ax
 set_load 10 $register_outputs
 # Every delay below counts from the clock at the block's own clock port. It is the budget moved by the mean arrival of
 # the clock at the flops, midway between early and late, which is added for an input and taken off for an output. At
-# FF the mean arrival is 178.3 ps for clk over 6380 flops and 184.3 ps for reg_clk over 850 flops.
+# FF the mean arrival is 175.8 ps for clk over 6398 flops and 186.0 ps for reg_clk over 851 flops.
 
 # on clk
-set_input_delay -clock clk -min 178.3 $observation_inputs
-set_input_delay -clock clk -max 588.3 $observation_inputs
-set_output_delay -clock clk -min -178.3 $observation_outputs
-set_output_delay -clock clk -max 231.7 $observation_outputs
+set_input_delay -clock clk -min 175.8 $observation_inputs
+set_input_delay -clock clk -max 585.8 $observation_inputs
+set_output_delay -clock clk -min -175.8 $observation_outputs
+set_output_delay -clock clk -max 234.2 $observation_outputs
 
-set_input_delay -clock clk -min 178.3 $strobe_inputs
-set_input_delay -clock clk -max 688.3 $strobe_inputs
+set_input_delay -clock clk -min 175.8 $strobe_inputs
+set_input_delay -clock clk -max 685.8 $strobe_inputs
 
-set_input_delay -clock clk -min 178.3 $estimate_inputs
-set_input_delay -clock clk -max 638.3 $estimate_inputs
-set_output_delay -clock clk -min -178.3 $estimate_outputs
-set_output_delay -clock clk -max 281.7 $estimate_outputs
+set_input_delay -clock clk -min 175.8 $estimate_inputs
+set_input_delay -clock clk -max 635.8 $estimate_inputs
+set_output_delay -clock clk -min -175.8 $estimate_outputs
+set_output_delay -clock clk -max 284.2 $estimate_outputs
 
-set_output_delay -clock clk -min -178.3 $report_outputs
-set_output_delay -clock clk -max 381.7 $report_outputs
+set_output_delay -clock clk -min -175.8 $report_outputs
+set_output_delay -clock clk -max 384.2 $report_outputs
 
-set_input_delay -clock clk -min 178.3 $scan_inputs
-set_input_delay -clock clk -max 688.3 $scan_inputs
-set_output_delay -clock clk -min -178.3 $scan_outputs
-set_output_delay -clock clk -max 331.7 $scan_outputs
+set_input_delay -clock clk -min 175.8 $scan_inputs
+set_input_delay -clock clk -max 685.8 $scan_inputs
+set_output_delay -clock clk -min -175.8 $scan_outputs
+set_output_delay -clock clk -max 334.2 $scan_outputs
 
 # on reg_clk
-set_input_delay -clock reg_clk -min 184.3 $register_inputs
-set_input_delay -clock reg_clk -max 1184.3 $register_inputs
-set_output_delay -clock reg_clk -min -184.3 $register_outputs
-set_output_delay -clock reg_clk -max 815.7 $register_outputs
+set_input_delay -clock reg_clk -min 186.0 $register_inputs
+set_input_delay -clock reg_clk -max 1186.0 $register_inputs
+set_output_delay -clock reg_clk -min -186.0 $register_outputs
+set_output_delay -clock reg_clk -max 814.0 $register_outputs

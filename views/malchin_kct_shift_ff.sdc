@@ -5,8 +5,8 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# hold scan_en high to select every scan input and open every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free rather than held high, so that the clock gates pass the clock to every register and
+# scan_en's own paths to the SE pins and the scan_out gates are timed at the shift period.
 
 # derates
 set_timing_derate -early 0.95
@@ -21,25 +21,24 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 # Every delay below counts from the clock at the block's own clock port. It is the budget moved by the mean arrival of
 # the clock at the flops, midway between early and late, which is added for an input and taken off for an output. At
-# FF the mean arrival is 179.9 ps for clk over 237 flops (6143 more have no clock arrival in this mode) and 182.2 ps
-# for reg_clk over 34 flops (816 more have no clock arrival in this mode).
+# FF the mean arrival is 175.8 ps for clk over 6398 flops and 186.0 ps for reg_clk over 851 flops.
 
 # on clk
 set core_inputs [get_ports {obs_valid obs_i* obs_q* obs_link* obs_tap* obs_symbol* obs_pilot strb_symbol
     strb_slot rst_n est_ready scan_en scan_in*}]
 set core_outputs [get_ports {obs_ready est_valid est_i* est_q* est_var* est_link* est_tap* est_pilot rpt_*
     scan_out*}]
-set_input_delay -clock clk -min 179.9 $core_inputs
-set_input_delay -clock clk -max 4179.9 $core_inputs
-set_output_delay -clock clk -min -179.9 $core_outputs
-set_output_delay -clock clk -max 3820.1 $core_outputs
+set_input_delay -clock clk -min 175.8 $core_inputs
+set_input_delay -clock clk -max 4175.8 $core_inputs
+set_output_delay -clock clk -min -175.8 $core_outputs
+set_output_delay -clock clk -max 3824.2 $core_outputs
 
 # on reg_clk
 set register_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready
     axi_arvalid axi_araddr* axi_rready reg_rst_n}]
 set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid
     axi_rdata* axi_rresp*}]
-set_input_delay -clock reg_clk -min 182.2 $register_inputs
-set_input_delay -clock reg_clk -max 4182.2 $register_inputs
-set_output_delay -clock reg_clk -min -182.2 $register_outputs
-set_output_delay -clock reg_clk -max 3817.8 $register_outputs
+set_input_delay -clock reg_clk -min 186.0 $register_inputs
+set_input_delay -clock reg_clk -max 4186.0 $register_inputs
+set_output_delay -clock reg_clk -min -186.0 $register_outputs
+set_output_delay -clock reg_clk -max 3814.0 $register_outputs
