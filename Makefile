@@ -131,6 +131,8 @@ eco-variant:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@# the stock run target pipes through tee, so the last message stands for the exit status
 	grep -q "FLW-0956" $(LOGS)/5_2_eco.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_enable.tcl RUN_LOG_NAME_STEM=5_2_eco_scan_enable
+	grep -q "FLW-0976" $(LOGS)/5_2_eco_scan_enable.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-final do-gds
 
 final:
