@@ -339,14 +339,12 @@ so the chip's own derates must be applied to the block.
 Hold margin and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in the functional mode, and
-the ``clk`` to ``reg_clk`` crossings at least 47 ps. The smallest hold slacks are +11.3 ps at SS, +10.8 ps at TT and
-+8.5 ps at FF (release run). The margin is there because a chip that times the block flat reads hold inside it
-worse than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
+Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in both modes, and in the
+release 1.2 run the ``clk`` to ``reg_clk`` crossings kept at least 47 ps. The smallest hold slacks are +18.8 ps at SS, +15.8 ps at TT and
++7.9 ps at FF (release 1.3 run, ``runs/release13.rst``, in which every one of the 7,262 registers was timed in
+each mode and corner). The margin is there because a chip that times the block flat reads hold inside it worse
+than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
 ``reg_clk`` in its own session, while the constraint files keep the 8 ps of the specification.
-
-The release run's shift constraints held ``scan_en`` at 1, so its shift-mode count covered only the 271 of 7,230
-flops that kept a clock arrival, and that count must be taken again with the present shift constraints.
 ``scripts/hold_margin.tcl`` prints how many registers it times in each mode and corner, and fails when any
 register has no clock arrival.
 

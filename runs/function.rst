@@ -105,7 +105,8 @@ The scheduler's record of the last stream (``last_valid``, ``last_taken``, ``las
 the RTL, and with it the numbering of the default draw. ``signoff run signoff/malchin_kct.toml --only
 lock,design,bench,coverage,mutants -j 4`` at commit 31e9d61 passed with 28 of 30 and 19 of 20. The survivors are
 16, 24 and 102, which are the faults argued below as 15, 23 and 102, so the arguments hold under the new numbers.
-Two mutants fell in the new record logic, and ``test=axi`` caught both. Coverage was 887 of 895 lines and 248 of 252
+Two mutants fell in the new record logic, and ``test=axi`` caught both. The release 1.3 run's record at 7346d54
+proved 16 and 24 equivalent and left 31 (the fault argued below as 30) and 102, with 29 of 30 and 19 of 20. Coverage was 887 of 895 lines and 248 of 252
 branches.
 
 Survivors that cannot change an output
