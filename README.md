@@ -8,8 +8,8 @@ tap's state, covariance and Doppler class.
 
 ![Routed layout](runs/route.png)
 
-The signed layout of release 1.2: the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
-supply straps across the die.
+The layout of the release 1.3 run, which is not signed (below): the eight SRAMs in four mirrored pairs along the
+north edge, the M8 and M9 supply straps across the die.
 
 ## Releases
 
@@ -41,7 +41,7 @@ figure is given where it moved.
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 1.01725 ns, no negative slack | setup +9.9 ps at SS (release 1.1 +4.2), +187.4 ps TT, +264.7 ps FF | whole sign-off, release run |
 | Hold, both modes | no negative slack | +11.3 ps SS, +10.8 ps TT, +8.5 ps FF (release 1.1 +6.9, +9.5, +2.9) | whole sign-off, release run |
-| Hold margin for flat timing | no endpoint under 6 ps at SS, TT or FF in either mode | 0 at each corner and mode (release 1.1: 136 at FF) | `scripts/hold_margin.tcl` at 6 ps, release run |
+| Hold margin for flat timing | no endpoint under 6 ps at SS, TT or FF in either mode | 0 at each corner and mode (release 1.1: 136 at FF); the shift mode's count covered only 271 of 7,230 flops, because its constraints then held `scan_en` high and stopped the clock at every clock gate | `scripts/hold_margin.tcl` at 6 ps, release run |
 | Register clock | 2.0345 ns | met (the worst paths are on `clk`) | whole sign-off, release run |
 | Clock pin slew at TT | at most 60 ps | 47.6 ps | whole sign-off, release run |
 | Registers on port paths | within 30 ps of the mean arrival | 25.9 ps (release 1.1 25.5) | whole sign-off, release run |
@@ -85,26 +85,46 @@ holds two scan flops, 13 gates and a tie cell (`SDFHx1`, two `INVx2`, `INVx4`, `
 two `NOR2x1`, `AOI21x1`, `OAI21x1`, `XOR2x1`, `AO22x1` and `TIELOx1`, all LVT). The flow places them FIXED after
 global placement, outside the port zones and the macro channel mouths, and keeps the gates from repair. Each spare
 flop is clocked by the tree of the flops around it and is an element of a scan chain. `make views` lists every
-spare (`views/malchin_kct_spares.csv`). The RTL and the outline are unchanged.
+spare (`views/malchin_kct_spares.csv`).
 
-Status: not released. The candidate run (`runs/spares.rst`) placed and routed the spares with no overflow and no
-routing violation. Its first ECO missed setup at SS by 0.3 ps, and its second by 16.1 ps, because a size and a pin
-swap that gained on placement estimates lost on the extraction; the ECO now judges each round of sizes on the
-extraction and makes no pin swap (`runs/eco.rst`). The third ECO signed SIGNOFF PASS with every own check passed
-(`signoff run --record` at dd90631), but two spare flops at the head of scan chains were port registers 43.6 ps
-(`clk`) and 33.4 ps (`reg_clk`) after the mean arrival at SS, over release 1.2's 30 ps. The tree step's scan
-re-order now starts each chain with a flop of the logic (b32571e). Candidate 14, run again from the placed
-database with that change, passed every own check and 29 sign-off checks (`signoff run --record` at ca25686:
-setup +5.3 ps at SS, hold +7.6 ps at FF, no endpoint under 6 ps), and failed two: `electrical`, one pin at 324.5 ps
-of slew against 320 ps behind a cell that the ECO's sizing made smaller, and, against release 1.2's bar, the port
-registers on `clk` at 32.1 ps from the mean at SS. Both fixes are open (`runs/spares.rst`, Candidate 14). The
-views in the tree come from candidate 14 and `runs/signoff.csv` from the third ECO. The release run and
-`--release` have not been run.
+Release 1.3 also changes the RTL and the flow. The scheduler closes the stream of the last observation taken when
+its pass ends and drops an observation that continues it, so that a repeat or the late rest of a stream before a
+long pilot gap, and observations that an IFFT holds through a core reset, are no longer taken as current or later
+(implementation plan, Resynchronization). The ECO applies the flow's don't-use list. The shift mode leaves
+`scan_en` free, so that its paths are timed and every clock gate passes the clock, and the hold-margin script fails
+on a register without a clock arrival. Each scan chain starts on the logic leaf nearest its segment's mean arrival,
+and the ECO stage ends by making the last eight stages of the scan enable before each `scan_out` port SLVT.
+
+Status: not released. The release 1.3 run (`runs/release13.rst`) is `make eco` from a fresh clone of 31e9d61 with
+an empty `build` on 8 threads, with the scan enable stage of a1f641f run after it and the views, the record and
+the project's own checks at 7346d54 (no file that the flow reads before the views changed between). `signoff run
+--record` on its database gave SIGNOFF OPEN: 28 checks passed, and two items stand in `signoff/pending`. The `VDD`
+drop reaches 6.77% against 3%, and the die 23,043 um2 against 22,894 um2. Both come from the outline, which the
+flow sizes from the synthesized area and which grew with the scheduler's new logic, so that the top row's `VDD`
+rail under the macro band kept vias only at its ends. Fixing the die and core to the plan's outline needs a new
+layout, which has not been run. Every own check passed on that database. The views in the tree and
+`runs/signoff.csv` come from this run. `--release` has not been run.
+
+| Target | Limit | Release 1.3 run |
+|---|---|---|
+| Core clock at SS | no negative slack | setup +13.4 ps at SS, +217.8 ps TT, +293.4 ps FF |
+| Hold, both modes | no negative slack | +18.8 ps SS, +15.8 ps TT, +7.9 ps FF |
+| Hold margin for flat timing | no endpoint under 6 ps at SS, TT or FF in either mode | 0 at each, with 7,262 of 7,262 registers timed |
+| Shift mode, `scan_en` to `scan_out` | no negative slack | +167.5 ps at SS |
+| Clock pin slew at TT | at most 60 ps | 49.3 ps |
+| Registers on port paths | within 30 ps of the mean arrival | 18.3 ps (`clk`), 16.3 ps (`reg_clk`) at SS |
+| Static IR drop | 3% per rail | VDD 6.77% (pending), VSS 2.94% |
+| Die area | at most 22,894 um2 | 23,043 um2 (pending) |
+| Power, workload | none set | 46.6 mW |
+| Latency, rate | at most 24 cycles, 1.0 cycle a tap | 18 cycles, 2,048 cycles for 2,048 taps |
+| Vt mix | SLVT at most 35% | 10.9% |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.1% of lines, 98.4% of branches |
 
 ## RTL freeze
 
-The RTL is frozen. The outline is fixed: a die of 168.666 x 135.733 um with a core of 164.592 x 131.490 um (aspect
-ratio 1.25), set by a starting utilization of 56%. A later RTL change needs a reason from a report, a review or a
+The RTL is frozen. The plan's outline is a die of 168.666 x 135.733 um with a core of 164.592 x 131.490 um (aspect
+ratio 1.25). The flow sets it by a starting utilization of 56%, so the outline follows the synthesized area, and the
+release 1.3 run's die came out at 169.218 x 136.174 um. A later RTL change needs a reason from a report, a review or a
 failing test, and is listed with that reason in the run record.
 
 ## Layout of the repository
@@ -150,8 +170,9 @@ The whole flow and sign-off, from a clean checkout to the GDS:
     make signoff
 
 It runs every stage (`synth floorplan place cts grt route`), the ECO stage on the routed database (`make eco`:
-extraction in a session of its own, the `reg_clk` balance, sizing and hold repair on extracted parasitics, and a
-detailed route of every net within its kept guides), fill and the final report in the flow variant `eco`, whose
+extraction in a session of its own, the `reg_clk` balance, sizing and hold repair on extracted parasitics with the
+flow's don't-use list, a detailed route of every net within its kept guides, and the SLVT stages of the scan
+enable before each `scan_out` port), fill and the final report in the flow variant `eco`, whose
 final database is the signed one. It then writes the hand-off views (`make views`: LEF, Liberty at SS and FF, an
 SDC for each mode and corner, the chain definitions, netlist, SPEF and GDS in `build/views`, each timed view from
 a session of one corner) and reads them back (`scripts/check_views.sh`), runs `signoff run
