@@ -389,7 +389,8 @@ Requests that meet
      - not accepted, ``obs_ready`` is low; if still offered when the core leaves reset, it is dropped at the first
        pilot pass with the rest of its stream
    * - observation transferred at the edge where ``rst_n`` is first sampled low
-     - discarded, to be offered again
+     - discarded; offered again through the reset, it is dropped at the first pilot pass with the rest of its
+       stream
    * - class command at the edge where ``rst_n`` is first sampled low
      - refused with SLVERR, as while the core is in reset
    * - ``reg_rst_n`` while a class access is busy
