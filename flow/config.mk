@@ -34,10 +34,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # floorplan
-export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.8
-export CORE_MARGIN = 2
-# scan flops go in before the core is sized, so that the utilization counts their area.
+# the outline frozen at RTL freeze (plan, Floorplan): a die of 168.666 x 135.733 um; the rows snap to a core of
+# 164.592 x 131.490 um from (2.052, 2.16).
+export DIE_AREA = 0 0 168.666 135.733
+export CORE_AREA = 2 2 166.666 133.733
+# scan flops go in before the floorplan, so that every later stage sees them.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_CHANNEL = 5.0
