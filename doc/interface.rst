@@ -312,8 +312,8 @@ A ``CTRL`` write with ``COMMIT`` set while no commit is pending starts one and i
 pending until the core has copied the shadow, between passes. While it is pending, a write to any shadow register or
 a ``CTRL`` write with ``COMMIT`` set is answered SLVERR and changes nothing, so firmware polls ``STATUS`` [0] before
 it writes the next configuration. A ``CTRL`` write with any request set, or a ``CLASS_CMD`` write, whose beats complete
-at any ``reg_clk`` edge from the one at which ``rst_n`` is first sampled low up to the first one at which it is
-sampled high again is answered SLVERR. This is the window in which a read of ``STATUS`` [3] returns 1.
+at a ``reg_clk`` edge at or after the ``clk`` edge at which ``rst_n`` is first sampled low, and at or before the
+first ``clk`` edge at which it is sampled high again, is answered SLVERR. This is the window in which a read of ``STATUS`` [3] returns 1.
 
 ``INIT`` requests an init sweep between passes, and ``CLEAR`` sets the four counters to 0 between any two cycles. Each
 stays pending, in ``STATUS``, until done. A repeated request while one is pending is merged with it. An ``INIT``
