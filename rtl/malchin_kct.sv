@@ -166,12 +166,15 @@ module malchin_kct
   logic [2:0]    head_source;
   logic [2:0][TW+6:0] source_tag;
   logic [2:0][3:0] source_symbol;
+  logic [2:0]    source_stale;
+  logic [2:0]    source_live;
+  logic [15:0]   symbols_done;
+  logic [15:0]   symbols_ahead;
   logic [15:0]   head_i;
   logic [15:0]   head_q;
   logic          head_pilot;
   logic [1:0]    obs_held;
   logic          ready_unused;
-  logic          obs_offered;
 
   obs_in #(.TAPS(TAPS)) u_obs_in (
     .clk           (clk),
@@ -188,16 +191,19 @@ module malchin_kct
     .obs_pilot     (obs_pilot),
     .ready_next    (ready_next),
     .head_pop      (head_pop),
+    .symbols_done  (symbols_done),
+    .symbols_ahead (symbols_ahead),
     .head_valid    (head_valid),
     .head_source   (head_source),
     .source_tag    (source_tag),
     .source_symbol (source_symbol),
+    .source_stale  (source_stale),
+    .source_live   (source_live),
     .head_i        (head_i),
     .head_q        (head_q),
     .head_pilot    (head_pilot),
     .held          (obs_held),
-    .ready_unused  (ready_unused),
-    .offered       (obs_offered)
+    .ready_unused  (ready_unused)
   );
 
   // scheduler
@@ -224,11 +230,14 @@ module malchin_kct
     .scan_en           (scan_en),
     .strb_symbol       (strb_symbol),
     .strb_slot         (strb_slot),
-    .offered           (obs_offered),
     .head_valid        (head_valid),
     .head_source       (head_source),
     .source_tag        (source_tag),
     .source_symbol     (source_symbol),
+    .source_stale      (source_stale),
+    .source_live       (source_live),
+    .symbols_done      (symbols_done),
+    .symbols_ahead     (symbols_ahead),
     .head_i            (head_i),
     .head_q            (head_q),
     .head_pilot        (head_pilot),

@@ -21,16 +21,19 @@ module obs_in
 
   input  logic          ready_next,
   input  logic          head_pop,
+  input  logic [15:0]   symbols_done,
+  input  logic [15:0]   symbols_ahead,
   output logic          head_valid,
   output logic [2:0]    head_source,
   output logic [2:0][TAG_W-1:0] source_tag,
   output logic [2:0][3:0]  source_symbol,
+  output logic [2:0]    source_stale,
+  output logic [2:0]    source_live,
   output logic [15:0]   head_i,
   output logic [15:0]   head_q,
   output logic          head_pilot,
   output logic [1:0]    held,
-  output logic          ready_unused,
-  output logic          offered
+  output logic          ready_unused
 );
 
   typedef struct packed {
@@ -68,9 +71,15 @@ module obs_in
     in_pilot <= obs_pilot;
   end
 
+  // the symbol at the port is seen at every edge, also while the observation waits there
+  logic       stall_seen;
+  logic [3:0] port_symbol;
+
   always_ff @(posedge clk) begin
     valid_seen <= obs_valid;
     ready_seen <= obs_ready;
+    stall_seen <= valid_seen && !ready_seen;
+    port_symbol <= obs_symbol;
   end
 
   always_ff @(posedge clk) begin
@@ -86,7 +95,6 @@ module obs_in
 
   assign in_valid = valid_seen && ready_seen;
   assign ready_unused = ready_seen && !valid_seen;
-  assign offered = valid_seen;
 
   // the tag link * TAPS + tap as {link, tap} with the tap below TAPS, so that tags compare as plain numbers
   logic tap_wraps;
@@ -151,6 +159,66 @@ module obs_in
       end
     end
   end
+
+  // Each observation is bound to a pass from the edge at which it is first offered. While its symbol has a pass held
+  // or running it is live and bound to that pass; while it lies 1 to 6 symbols after the symbol counter and has not
+  // been bound, it waits for its strobe; otherwise it is stale. A bound observation becomes stale when its pass ends,
+  // and stale ones stay stale. An observation at the port through a core reset is stale.
+  function automatic logic stale_next(logic stale, logic bound, logic done, logic ahead);
+    return stale || (done && (bound || !ahead));
+  endfunction
+
+  logic first_offer;
+  logic port_bound_q;
+  logic port_stale_q;
+  logic port_bound;
+  logic port_stale;
+  logic port_done;
+  logic [1:0] entry_bound;
+  logic [1:0] entry_stale;
+  logic [1:0] entry_done;
+  logic [1:0] entry_ahead;
+  logic [1:0][3:0] entry_symbol;
+
+  assign first_offer = valid_seen && !stall_seen;
+  assign port_bound = port_bound_q && !first_offer;
+  assign port_stale = port_stale_q && !first_offer;
+  assign port_done = symbols_done[port_symbol];
+  assign entry_symbol = {entry1.symbol, entry0.symbol};
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      entry_done[k] = symbols_done[entry_symbol[k]];
+      entry_ahead[k] = symbols_ahead[entry_symbol[k]];
+    end
+  end
+
+  logic incoming_stale;
+  logic incoming_bound;
+
+  assign incoming_stale = stale_next(port_stale, port_bound, port_done, symbols_ahead[port_symbol]);
+  assign incoming_bound = port_bound || !port_done;
+
+  always_ff @(posedge clk) begin
+    port_bound_q <= !core_reset && incoming_bound;
+    port_stale_q <= core_reset || incoming_stale;
+    for (int k = 0; k < 2; k++) begin
+      if (in_valid && write_slot == 1'(k)) begin
+        entry_bound[k] <= incoming_bound;
+        entry_stale[k] <= incoming_stale;
+      end else begin
+        entry_bound[k] <= entry_bound[k] || !entry_done[k];
+        entry_stale[k] <= stale_next(entry_stale[k], entry_bound[k], entry_done[k], entry_ahead[k]);
+      end
+    end
+  end
+
+  // the state of each source at this cycle, so that the scheduler judges the head before it selects
+  assign source_stale = {stale_next(entry_stale[1], entry_bound[1], entry_done[1], entry_ahead[1]),
+                         stale_next(entry_stale[0], entry_bound[0], entry_done[0], entry_ahead[0]),
+                         incoming_stale};
+  assign source_live = {!source_stale[2] && !entry_done[1], !source_stale[1] && !entry_done[0],
+                        !source_stale[0] && !port_done};
 
   // head, with the tag and symbol of every source so that the scheduler compares before it selects
   assign head_source = {!empty && read_slot, !empty && !read_slot, empty};

@@ -15,11 +15,14 @@ module pass_sched
   input  logic                      strb_symbol,
   input  logic                      strb_slot,
 
-  input  logic                      offered,
   input  logic                      head_valid,
   input  logic [2:0]                head_source,
   input  logic [2:0][TAG_W-1:0]     source_tag,
   input  logic [2:0][3:0]           source_symbol,
+  input  logic [2:0]                source_stale,
+  input  logic [2:0]                source_live,
+  output logic [15:0]               symbols_done,
+  output logic [15:0]               symbols_ahead,
   input  logic [15:0]               head_i,
   input  logic [15:0]               head_q,
   input  logic                      head_pilot,
@@ -119,46 +122,37 @@ module pass_sched
     end
   end
 
-  // head against the slot
-  logic [15:0] later_symbols;
-  logic [15:0] earlier_symbols;
-  logic        head_same;
-  logic        head_later;
-  logic        head_earlier;
-  logic        tag_behind;
-  logic        tag_equal;
+  // head against the slot: stale observations and the rest of a stale stream are dropped, a live one of the pass's
+  // symbol is matched on its tag, and any other ends the wait
+  logic [15:0]       pass_symbols;
+  logic              rest_open;
+  logic [3:0]        rest_symbol;
+  logic [TAG_W-1:0]  rest_tag;
+  logic              head_drop;
+  logic              head_rest;
+  logic              head_same;
+  logic              head_later;
+  logic              tag_behind;
+  logic              tag_equal;
 
   always_comb begin
-    head_later = 1'b0;
-    head_earlier = 1'b0;
+    head_drop = 1'b0;
+    head_rest = 1'b0;
+    head_same = 1'b0;
     tag_behind = 1'b0;
     tag_equal = 1'b0;
     for (int k = 0; k < 3; k++) begin
-      head_later |= head_source[k] && later_symbols[source_symbol[k]];
-      head_earlier |= head_source[k] && earlier_symbols[source_symbol[k]];
+      logic rest;
+      rest = rest_open && source_symbol[k] == rest_symbol && source_tag[k] >= rest_tag;
+      head_rest |= head_source[k] && rest;
+      head_drop |= head_source[k] && (rest || source_stale[k]);
+      head_same |= head_source[k] && source_live[k] && pass_symbols[source_symbol[k]];
       tag_behind |= head_source[k] && source_tag[k] < {1'b0, link, tap};
       tag_equal |= head_source[k] && source_tag[k] == {1'b0, link, tap};
     end
   end
 
-  assign head_same = !head_later && !head_earlier;
-
-  // last stream: the last observation consumed or dropped as stale, and whether its pass has ended
-  logic              held_offer;
-  logic              last_valid;
-  logic              last_taken;
-  logic              last_closed;
-  logic [3:0]        last_symbol;
-  logic [TAG_W-1:0]  last_tag;
-  logic              head_closed;
-
-  always_comb begin
-    head_closed = held_offer;
-    for (int k = 0; k < 3; k++) begin
-      head_closed |= last_valid && last_closed && head_source[k] && source_symbol[k] == last_symbol
-                     && (source_tag[k] > last_tag || (last_taken && source_tag[k] == last_tag));
-    end
-  end
+  assign head_later = !head_drop && !head_same;
 
   // slot decision
   logic pilot_slot;
@@ -171,11 +165,11 @@ module pass_sched
   logic has_credit;
 
   assign pilot_slot = pilot_ahead[0];
-  assign stale = pilot_slot && head_valid && (head_closed || head_earlier || (head_same && tag_behind));
+  assign stale = pilot_slot && head_valid && (head_drop || (head_same && tag_behind));
   assign starved = pilot_slot && !head_valid && held_valid && ready_unused;
-  assign end_wait = (pilot_slot && head_valid && !head_closed && head_later) || starved;
-  assign matched = pilot_slot && head_valid && !head_closed && head_same && tag_equal;
-  assign skipped = pilot_slot && head_valid && !head_closed && head_same && !tag_behind && !tag_equal;
+  assign end_wait = (pilot_slot && head_valid && head_later) || starved;
+  assign matched = pilot_slot && head_valid && !head_drop && head_same && tag_equal;
+  assign skipped = pilot_slot && head_valid && !head_drop && head_same && !tag_behind && !tag_equal;
   assign slot_ready = pass_active && (!pilot_slot || end_wait || matched || skipped);
   assign has_credit = credit != '0;
   assign issue = slot_ready && has_credit;
@@ -245,7 +239,7 @@ module pass_sched
   assign needed = 2'(window[0]) + 2'(window[1]);
   assign expected = obs_held - 2'(head_pop) + 2'(obs_ready);
   assign credit_left = credit > CW'(issue);
-  assign ready_next = pass_active && !end_wait && !(head_valid && head_later && !head_closed) && credit_left
+  assign ready_next = pass_active && !end_wait && !(head_valid && head_later) && credit_left
                       && needed > expected;
 
   // control
@@ -317,57 +311,64 @@ module pass_sched
     end
   end
 
-  // The symbol number alone cannot tell an observation 8 or more symbols old from a current or later one, so
-  // the stream of the last observation taken is closed when its pass ends, and an observation that continues it
-  // is dropped. A repeat of a consumed observation continues its stream. An observation offered through a core
-  // reset starts such a stream, and a new stream may start at its tag.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      held_offer <= offered;
-      last_valid <= 1'b0;
-      last_taken <= 1'b0;
-      last_closed <= 1'b0;
-      last_symbol <= '0;
-      last_tag <= '0;
-    end else begin
-      if (stale) begin
-        held_offer <= 1'b0;
-      end
-
-      if (head_pop && (head_closed || matched)) begin
-        for (int k = 0; k < 3; k++) begin
-          if (head_source[k]) begin
-            last_symbol <= source_symbol[k];
-            last_tag <= source_tag[k];
-          end
-        end
-        last_taken <= matched;
-      end
-
-      if (cfg_load) begin
-        last_valid <= 1'b0;
-      end else if (head_pop && (head_closed || matched)) begin
-        last_valid <= 1'b1;
-      end
-
-      if (pass_end || (stale && head_closed)) begin
-        last_closed <= 1'b1;
-      end else if (head_pop && matched) begin
-        last_closed <= 1'b0;
-      end
-    end
-  end
-
-  // symbol distance (observation - pass) mod 14, kept as masks over the observation's symbol
-  function automatic logic [15:0] symbol_mask(logic [3:0] pass, int low, int high);
+  // symbol distance (observation - counter) mod 14, kept as a mask over the observation's symbol
+  function automatic logic [15:0] symbol_mask(logic [3:0] counter, int low, int high);
     logic [15:0] mask;
     for (int o = 0; o < 16; o++) begin
       int distance;
-      distance = (o - int'(pass) + 28) % 14;
+      distance = (o - int'(counter) + 28) % 14;
       mask[o] = o < SYMBOLS && distance >= low && distance <= high;
     end
     return mask;
   endfunction
+
+  // A symbol is done from the end of its pass until a strobe of that symbol is held, and while no pass of it is held
+  // or running; an observation of a done symbol that is not waiting for its strobe is stale (obs_in). Reserved
+  // symbol numbers 14 and 15 are always done.
+  logic accept;
+
+  assign accept = request && (!held_valid || take_held);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      symbols_done <= '1;
+      symbols_ahead <= symbol_mask(4'd13, 1, 6);
+    end else begin
+      for (int k = 0; k < SYMBOLS; k++) begin
+        if (accept && symbol_next == 4'(k)) begin
+          symbols_done[k] <= 1'b0;
+        end else if (pass_end && pass_symbols[k] && !(held_valid && held_symbol == 4'(k))) begin
+          symbols_done[k] <= 1'b1;
+        end
+      end
+      if (strobe) begin
+        symbols_ahead <= symbol_mask(symbol_next, 1, 6);
+      end
+    end
+  end
+
+  // The stale observation dropped last opens a stale stream, which the observations after it of the same symbol at
+  // or after its tag continue: they are dropped, and the tag of each becomes the stream's last. Any other head judged
+  // at a pilot slot, a configuration copy and a core reset close it.
+  always_ff @(posedge clk) begin
+    if (core_reset || cfg_load) begin
+      rest_open <= 1'b0;
+    end else if (pilot_slot && head_valid) begin
+      rest_open <= head_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pilot_slot && head_valid && head_drop) begin
+      for (int k = 0; k < 3; k++) begin
+        if (head_source[k]) begin
+          rest_symbol <= source_symbol[k];
+          rest_tag <= source_tag[k];
+        end
+      end
+    end
+  end
+
 
   // held strobe and pass setup, no reset needed
   logic setup_clk;
@@ -380,9 +381,7 @@ module pass_sched
   );
 
   always_ff @(posedge setup_clk) begin
-    later_symbols <= symbol_mask(held_symbol, 1, 6);
-    // reserved symbol numbers 14 and 15 are dropped like earlier ones
-    earlier_symbols <= symbol_mask(held_symbol, 7, 13) | 16'hC000;
+    pass_symbols <= 16'(1) << held_symbol;
     for (int c = 0; c < CARRIERS; c++) begin
       pass_pilots[c] <= pilots[c][held_symbol];
     end

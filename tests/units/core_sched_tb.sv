@@ -92,12 +92,15 @@ module core_sched_tb;
   logic [2:0]       head_source;
   logic [2:0][TW+6:0] source_tag;
   logic [2:0][3:0]  source_symbol;
+  logic [2:0]       source_stale;
+  logic [2:0]       source_live;
+  logic [15:0]      symbols_done;
+  logic [15:0]      symbols_ahead;
   logic [15:0]      head_i;
   logic [15:0]      head_q;
   logic             head_pilot;
   logic [1:0]       obs_held;
   logic             ready_unused;
-  logic             offered;
   logic             credit_return;
   logic             issue;
   logic [BW-1:0]    issue_bank;
@@ -131,13 +134,14 @@ module core_sched_tb;
 
   obs_in #(.TAPS(TAPS)) u_obs_in (
     .clk, .rst_n, .core_reset, .scan_en(1'b0), .obs_valid, .obs_ready, .obs_i, .obs_q, .obs_link, .obs_tap,
-    .obs_symbol, .obs_pilot, .ready_next, .head_pop, .head_valid, .head_source, .source_tag, .source_symbol,
-    .head_i, .head_q, .head_pilot, .held(obs_held), .ready_unused, .offered
+    .obs_symbol, .obs_pilot, .ready_next, .head_pop, .symbols_done, .symbols_ahead, .head_valid, .head_source,
+    .source_tag, .source_symbol, .source_stale, .source_live, .head_i, .head_q, .head_pilot, .held(obs_held),
+    .ready_unused
   );
 
   pass_sched #(.TAPS(TAPS)) u_pass_sched (
-    .clk, .core_reset, .core_in_reset, .scan_en(1'b0), .strb_symbol, .strb_slot, .offered, .head_valid, .head_source,
-    .source_tag, .source_symbol, .head_i, .head_q, .head_pilot, .obs_held, .obs_ready, .ready_unused, .head_pop,
+    .clk, .core_reset, .core_in_reset, .scan_en(1'b0), .strb_symbol, .strb_slot, .head_valid, .head_source,
+    .source_tag, .source_symbol, .source_stale, .source_live, .symbols_done, .symbols_ahead, .head_i, .head_q, .head_pilot, .obs_held, .obs_ready, .ready_unused, .head_pop,
     .ready_next, .pilots(active_pilots), .cfg_load, .credit_return, .issue, .issue_bank, .issue_row, .iss_valid,
     .iss_link, .iss_tap, .iss_bank, .iss_update, .iss_yi, .iss_yq, .sweep_start, .sweep_busy, .class_start,
     .class_busy, .reg_in_reset, .commit_req, .init_req, .clear_req, .class_req, .commit_ack, .init_ack,
@@ -470,7 +474,6 @@ module core_sched_tb;
     record_valid = 1'b0;
     held_offer = 1'b1;
     tick(4);
-    check(held_offer == u_pass_sched.held_offer, "observation offered through a core reset is seen");
     for (int n = 0; n < 4; n++) begin
       strobe();
     end
