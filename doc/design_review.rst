@@ -46,7 +46,7 @@ First review
      - A dropped observation made every later slot take the next observation, and the pass waited at its end for an
        observation that never came.
      - serious
-     - Resynchronization on symbol and tag, with a wait ended by a held strobe or a later-symbol observation.
+     - Resynchronization on symbol and tag, with a wait ended by a held strobe or an observation of a later pass.
      - ``errors`` (dropped, duplicated, reordered, missing last observation), next pass bit-exact
    * - 6
      - ``rst_n`` registered first lowered ``obs_ready`` a cycle late. A class read in flight at ``rst_n`` hung the
@@ -94,11 +94,12 @@ Second review
      - After a core reset in mid-pass, the IFFT still held the cut symbol's observations, and every later pilot pass
        ran one pilot symbol late with every tag matching.
      - serious
-     - Observations carry their symbol number (``obs_symbol``). One of an earlier symbol is dropped at the next pilot
-       slot, and one of a later symbol ends the pass's wait and stays for its own pass. Because the number alone
-       cannot tell an observation 8 or more symbols old from a current one, the stream of the last observation
-       taken is closed when its pass ends and an observation that continues it is dropped, and an observation
-       offered through a core reset starts such a stream (plan, Resynchronization).
+     - Observations carry their symbol number (``obs_symbol``). Because the number alone cannot tell an observation
+       8 or more symbols old from a current one, each observation is bound while it is offered to the held or
+       running pass of its symbol, or waits for its strobe when it comes up to six symbols early, and is otherwise
+       stale. A bound one becomes stale when its pass ends, and one offered through a core reset is stale. A stale
+       observation is dropped at the next pilot slot, together with the observations that continue its stream, and
+       one bound to another pass ends the wait and stays for its own pass (plan, Resynchronization).
      - ``core_reset`` and ``held_reset`` (observations held through the reset), ``late_duplicate`` (a repeat and a
        late stream before a pilot gap of 9 and 14 symbols), ``first_stream``, ``axi``, ``errors``
    * - 12

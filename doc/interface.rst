@@ -168,9 +168,11 @@ Observations
 ~~~~~~~~~~~~
 
 The IFFT offers the observations of a symbol in pass order: links ascending and, within a link, taps ascending. It
-offers only the links of carriers that have a pilot on that symbol. ``obs_ready`` is high only while the running pass
-needs an observation within two slots, so an IFFT that is ready early sees ``obs_ready`` low until the pass reaches
-its first pilot link. The plan's resynchronization table gives the outcome of a dropped, duplicated, reordered,
+offers only the links of carriers that have a pilot on that symbol. It may start up to six strobes before the
+symbol's own strobe. An observation first offered after its symbol's pass has ended, and earlier than six strobes
+before that symbol's next strobe, is dropped. ``obs_ready`` is high only while the running pass needs an
+observation within two slots, so an IFFT that is ready early sees ``obs_ready`` low until the pass reaches its
+first pilot link. The plan's resynchronization table gives the outcome of a dropped, duplicated, reordered,
 late or stale observation.
 
 Estimates
@@ -387,10 +389,11 @@ Requests that meet
      - sets the symbol counter, requests nothing
    * - observation offered while ``rst_n`` is low
      - not accepted, ``obs_ready`` is low; if still offered when the core leaves reset, it is dropped at the first
-       pilot pass with the rest of its stream
+       pilot pass with the rest of its stream, and with a new stream of its symbol that follows it from an equal
+       or higher tag
    * - observation transferred at the edge where ``rst_n`` is first sampled low
      - discarded; offered again through the reset, it is dropped at the first pilot pass with the rest of its
-       stream
+       stream, and with a new stream of its symbol that follows it from an equal or higher tag
    * - class command at the edge where ``rst_n`` is first sampled low
      - refused with SLVERR, as while the core is in reset
    * - ``reg_rst_n`` while a class access is busy

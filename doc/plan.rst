@@ -344,20 +344,35 @@ is set. Slots of other links are predict-only, need no observation and issue at 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
-Each slot of a pilot link is matched against the observation at the head of the skid buffer. The distance of the
-observation's symbol ``o`` from the pass's symbol ``s`` is ``d = (o - s) mod 14``. The observation's tag is its slot
-``obs_link * TAPS + obs_tap``.
+Each slot of a pilot link is matched against the observation at the head of the skid buffer. The observation's tag
+is its slot ``obs_link * TAPS + obs_tap``, and its symbol number is ``o``.
 
-The distance alone cannot tell an observation 8 or more symbols old from a current or later one, and a pilot gap
-of 8 symbols or more lets an observation wait that long at the IFFT. The scheduler therefore keeps the symbol and
-tag of the last observation that a slot consumed, as the last stream, and closes it when that pass ends. An
-observation whose symbol is that of the closed stream and whose tag is at or after the stream's last tag continues
-it. It is dropped, and its tag becomes the stream's last, so a duplicate of a pass's last observation and the rest
-of a stream whose pass has ended are dropped one after another until an observation of another symbol or a lower
-tag comes. An observation that the IFFT offers while the core is in reset is held from before the reset, and the
-first observation at the head after the reset is dropped as the start of a closed stream. A configuration copy
-reopens the last stream, because new pilot patterns can start a symbol's stream at a higher tag. These rules come
-before the table below.
+The symbol number repeats every 14 symbols, and a pilot gap of 8 symbols or more lets an observation wait that long
+at the IFFT, so ``o`` alone cannot tell an old observation from a current or later one. Each observation is
+therefore bound to a pass while it is offered. A symbol number is done from a core reset, and from the end of its
+pass, until a strobe that sets it is held or starts a pass. A strobe that is dropped as an overrun, or that comes
+while the core is unconfigured, leaves its number done, and the reserved numbers 14 and 15 are always done. From the
+edge at which an observation is first offered, and at every edge while it waits at the port or in the skid buffer,
+it is judged as follows until it is bound or stale, with ``c`` the symbol counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Observation
+     - State
+   * - ``o`` not done
+     - bound to the held or running pass of ``o``
+   * - ``o`` done, ``(o - c) mod 14`` from 1 to 6
+     - waits for its strobe, and is judged again at the next edge
+   * - ``o`` done, otherwise
+     - stale
+
+A bound observation becomes stale when its pass ends, and one that is offered while the core is in reset is stale.
+A stale observation that is dropped opens a stale stream with its symbol and tag. An observation of that symbol with
+a tag at or after the stream's last tag continues it, so it is dropped and its tag becomes the stream's last. Any
+other observation judged at a pilot slot closes the stream, as do a configuration copy and a core reset. The rest of
+a stream whose pass has ended, its repeats and the rest of a stream held through a core reset are therefore dropped
+one after another until the next stream comes.
 
 .. list-table::
    :header-rows: 1
@@ -365,25 +380,22 @@ before the table below.
    * - Head observation
      - Action
      - Counted as
-   * - continues the closed stream, or first after a reset that it was offered through
+   * - stale, or continues the stale stream
      - dropped, no slot issued
      - ``OBS_DROPPED``
-   * - ``d`` from 7 to 13 (earlier symbol)
-     - dropped, no slot issued
-     - ``OBS_DROPPED``
-   * - ``d`` from 1 to 6 (later symbol)
+   * - bound to another pass, or waiting for its strobe
      - stays; this slot and every later slot of the pass are predict-only
      - ``WAITS_ENDED`` (once a pass)
-   * - ``d`` = 0, tag behind the slot
+   * - bound to this pass, tag behind the slot
      - dropped, no slot issued
      - ``OBS_DROPPED``
-   * - ``d`` = 0, tag ahead of the slot
+   * - bound to this pass, tag ahead of the slot
      - stays; the slot issues predict-only
      - ``OBS_SKIPPED``
-   * - ``d`` = 0, tag equal, ``obs_pilot`` high
+   * - bound to this pass, tag equal, ``obs_pilot`` high
      - consumed; the slot issues as an update slot
      -
-   * - ``d`` = 0, tag equal, ``obs_pilot`` low
+   * - bound to this pass, tag equal, ``obs_pilot`` low
      - consumed; the slot issues predict-only
      -
    * - none, and a strobe is held, and ``obs_ready`` was high at the last edge with nothing transferred
@@ -393,23 +405,31 @@ before the table below.
      - the slot waits
      -
 
-Symbol numbers 14 and 15 are reserved. An observation that carries one is dropped at the next pilot slot and counted
-in ``OBS_DROPPED``. The slot at which a wait ends is itself predict-only, and nothing more is matched in that pass.
-An observation at the head is matched only at pilot slots, so it stays through a predict-only stretch.
+The slot at which a wait ends is itself predict-only, and nothing more is matched in that pass. An observation at
+the head is matched only at pilot slots, so it stays through a predict-only stretch. An IFFT may offer a symbol's
+observations from up to six strobes before that symbol's own strobe. An observation of a reserved symbol number is
+dropped at the next pilot slot.
 
 One missing, duplicated or reordered observation therefore costs one slot, and an observation that never comes costs
-at most the rest of its pass. Observations of an earlier symbol, such as those that an IFFT holds through a core
-reset, are dropped at the next pilot pass, so no pass runs on data of another symbol. A stream whose first
-observations are lost, and whose first observation that arrives has a tag at or after the last one taken from the
-same symbol's stream before it, is taken for that older stream and dropped, so it costs its pass. This needs two
-faults on one symbol in successive slots with no configuration copy between them.
+at most the rest of its pass. Observations of an ended pass, whether late, repeated or held through a core reset,
+are dropped at the next pilot pass, so no pass runs on data of another symbol.
+
+A new stream is taken for the rest of a stale stream when it follows a dropped stale observation of its own symbol
+and starts at or after that observation's tag, because the IFFT then offers the two back to back and nothing at the
+ports tells them apart. This happens when observations held through a core reset are followed by the first stream
+of the same symbol with higher tags, for example after a new pilot pattern moves that symbol's pilots to a higher
+carrier, and when a single old observation waits at the IFFT until the next pass of its symbol and that pass's
+stream starts at or after its tag. The new stream is then dropped whole, and its pass waits at its first pilot slot
+until the next strobe ends the wait. When a held strobe sets the number of the running pass, which a slot start one
+symbol after the last can do, the number stays not done between the two passes, and observations left over from
+the first are judged by the second on their tags.
 
 Observation ready
 ~~~~~~~~~~~~~~~~~
 
 ``obs_ready`` is a register. It is set for the next cycle only while one of the next two slots of the running pass
-is a pilot slot whose observation is not yet in the skid buffer, no later-symbol observation is at its head, and a
-credit is held. An observation is therefore never taken early for a predict-only stretch or for the next pass, which
+is a pilot slot whose observation is not yet in the skid buffer, no observation that ends the wait is at its head,
+and a credit is held. An observation is therefore never taken early for a predict-only stretch or for the next pass, which
 keeps the latency within its limit. ``obs_ready`` is low while the core is in reset, unconfigured, initializing or
 idle.
 
