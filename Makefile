@@ -228,7 +228,7 @@ signoff: views
 	FINAL_ODB=$(ECO_RESULTS)/6_final.odb tests/scan/run.sh || status=1; \
 	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(VIEWS_FROM) tests/views/run.sh || status=1; \
 	python3 scripts/check_vt.py $(ECO_RESULTS)/6_final.odb || status=1; \
-	python3 scripts/check_utilization.py --start-utilization 56 $(RESULTS)/3_place.odb || status=1; \
+	python3 scripts/check_utilization.py $(RESULTS)/3_place.odb || status=1; \
 	openroad -no_splash -python -exit scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -6,6 +6,8 @@ import re
 import subprocess
 import sys
 
+import flow_outline
+
 PLATFORM_LEFS = (
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
@@ -34,6 +36,7 @@ def odb_worker(path, lefs):
     die = block.getDieArea()
     core = block.getCoreArea()
     rows = [row.getBBox() for row in block.getRows()]
+    site = block.getRows()[0].getSite() if rows else None
     cell_area = macro_area = filler_area = 0
     cells = macros = 0
     for inst in block.getInsts():
@@ -54,6 +57,7 @@ def odb_worker(path, lefs):
         "core": [core.xMin(), core.yMin(), core.xMax(), core.yMax()],
         "rows": [min(r.xMin() for r in rows), min(r.yMin() for r in rows), max(r.xMax() for r in rows),
                  max(r.yMax() for r in rows)] if rows else None,
+        "site": [site.getWidth(), site.getHeight()] if site else None,
         "cell_area": cell_area,
         "macro_area": macro_area,
         "filler_area": filler_area,
@@ -99,12 +103,13 @@ def main():
         odb_worker(sys.argv[2], sys.argv[3:])
         return 0
 
-    parser = argparse.ArgumentParser(description="Reports the outline, areas and utilization of a placed design.")
+    parser = argparse.ArgumentParser(
+        description="Reports the outline, areas and utilization of a placed design and compares its die and core "
+                    "with DIE_AREA and CORE_AREA of the flow.")
     parser.add_argument("design", help="ODB, or DEF read with the LEFs")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF for a DEF, repeatable (default: the ASAP7 platform LEFs and fakeram_256x64)")
-    parser.add_argument("--start-utilization", type=float, metavar="PERCENT",
-                        help="required utilization in percent, held within 1 point")
+    flow_outline.add_arguments(parser)
     parser.add_argument("--aspect-limit", type=float, default=1.3, help="largest aspect ratio (1.3)")
     arguments = parser.parse_args()
     passed = failed = 0
@@ -173,11 +178,22 @@ def main():
         print(f"utilization  {utilization:.2f}% (cells and macros over the core)")
         inside = die_x0 <= core_x0 and die_y0 <= core_y0 and core_x1 <= die_x1 and core_y1 <= die_y1
         check("core lies inside the die", inside)
-        if arguments.start_utilization is not None:
-            target = arguments.start_utilization
-            check(f"utilization {utilization:.2f}% within 1 point of {target:g}%", abs(utilization - target) <= 1.0)
     else:
         check("core area defined", False)
+
+    # frozen outline
+    if design["site"] is None:
+        check("rows in the design", False)
+        return close()
+    try:
+        expected_die, expected_core = flow_outline.expected_boxes(arguments, flow_outline.read_config(), dbu,
+                                                                  *design["site"])
+    except (OSError, ValueError) as error:
+        print(error)
+        check("expected outline", False)
+        return close()
+    check(*flow_outline.compare("die", design["die"], expected_die, dbu))
+    check(*flow_outline.compare("core", core, expected_core, dbu))
     return close()
 
 

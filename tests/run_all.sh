@@ -64,9 +64,9 @@ step flow make ci-flow
 step signoff_early signoff run signoff/malchin_kct.toml --early "$placed" -j 8 --out build/ci/signoff_early
 step vt_share python3 scripts/check_vt.py "$netlist"
 step vt_share_limit fails_with "FAIL SLVT share" python3 scripts/check_vt.py --limit 5 "$netlist"
-step utilization python3 scripts/check_utilization.py --start-utilization 56 "$placed"
-step utilization_aspect fails_with "FAIL aspect ratio" \
-  python3 scripts/check_utilization.py --start-utilization 56 --aspect-limit 1.1 "$placed"
+step utilization python3 scripts/check_utilization.py "$placed"
+step utilization_aspect fails_with "FAIL aspect ratio" python3 scripts/check_utilization.py --aspect-limit 1.1 "$placed"
+step utilization_die fails_with "FAIL die" python3 scripts/check_utilization.py --die 169.218 136.174 "$placed"
 step scan_shift tests/scan/run.sh
 
 echo "$passed passed, $failed failed"
