@@ -45,7 +45,8 @@ check-floorplan: place
 	openroad -no_splash -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
 
 # the check must also reject a layout with one macro out of its row, one with a spare cell missing and another in
-# a port zone, and one with a don't-use delay cell on the scan enable, and say so.
+# a port zone, one with a don't-use delay cell on the scan enable, and the die of release 1.3 (169.218 x 136.174 um),
+# and say so.
 check-floorplan-fails: place
 	! openroad -no_splash -python -exit scripts/check_floorplan.py --move-macro $(RESULTS)/3_place.odb \
 	  > $(REPORTS)/check_floorplan_moved.log 2>&1
@@ -61,6 +62,10 @@ check-floorplan-fails: place
 	grep -q "^floorplan check failed" $(REPORTS)/check_floorplan_dont_use.log
 	grep "^FAIL 1 cells of the don't-use master HB1xp67" $(REPORTS)/check_floorplan_dont_use.log
 	grep "^FAIL .* scan flops have SE off scan_en" $(REPORTS)/check_floorplan_dont_use.log
+	! openroad -no_splash -python -exit scripts/check_floorplan.py --die 169.218 136.174 $(RESULTS)/3_place.odb \
+	  > $(REPORTS)/check_floorplan_die.log 2>&1
+	grep -q "^floorplan check failed" $(REPORTS)/check_floorplan_die.log
+	grep "^FAIL die .*, expected 169.218 x 136.174 um" $(REPORTS)/check_floorplan_die.log
 
 # The hold-margin script on the placed database, without parasitics, must time every register in both modes, and
 # must fail with its own message on the shift mode of before, which held scan_en high and so stopped the clock at

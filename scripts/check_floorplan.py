@@ -7,6 +7,8 @@ from pathlib import Path
 
 import odb
 
+import flow_outline
+
 ROOT = Path(__file__).resolve().parent.parent
 MACRO = "fakeram_256x64"
 MAX_ASPECT = 1.3
@@ -22,16 +24,6 @@ failures = []
 def fail(message):
     failures.append(message)
     print(f"FAIL {message}")
-
-
-def config_values():
-    values = {}
-    text = re.sub(r"\\\n\s*", " ", (ROOT / "flow" / "config.mk").read_text())
-    for line in text.splitlines():
-        match = re.match(r"export\s+(\w+)\s*[:?]?=\s*(.*)$", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip()
-    return values
 
 
 def interface_edges():
@@ -66,7 +58,21 @@ def bank_index(name):
     return int(match.group(1))
 
 
-def check_outline(block, dbu):
+def check_outline(block, dbu, config, args):
+    site = block.getRows()[0].getSite()
+    try:
+        die, core = flow_outline.expected_boxes(args, config, dbu, site.getWidth(), site.getHeight())
+    except ValueError as error:
+        fail(str(error))
+    else:
+        for name, box, expected in (("die", block.getDieArea(), die), ("core", block.getCoreArea(), core)):
+            actual = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+            line, same = flow_outline.compare(name, actual, expected, dbu)
+            if same:
+                print(line)
+            else:
+                fail(line)
+
     core = block.getCoreArea()
     width = core.dx() / dbu
     height = core.dy() / dbu
@@ -447,6 +453,7 @@ def main():
                         help="remove a spare cell from one cluster and move one of another into a port zone before checking")
     parser.add_argument("--dont-use", action="store_true",
                         help="make a buffer of the scan enable a don't-use delay cell before checking")
+    flow_outline.add_arguments(parser)
     args = parser.parse_args()
 
     db = odb.read_db(odb.dbDatabase.create(), args.odb)
@@ -455,7 +462,7 @@ def main():
         return 1
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    config = config_values()
+    config = flow_outline.read_config()
 
     if args.move_macro:
         bank = min((inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO), key=lambda inst: bank_index(inst.getName()))
@@ -495,7 +502,7 @@ def main():
         print(f"swapped {buffer.getName()} ({buffer.getMaster().getName()}) to {delay_cell.getName()}")
         buffer.swapMaster(delay_cell)
 
-    check_outline(block, dbu)
+    check_outline(block, dbu, config, args)
     keepouts = check_macros(block, dbu, config)
     check_keepouts(block, dbu, keepouts)
     check_pins(block, dbu, config)
