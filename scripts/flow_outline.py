@@ -26,7 +26,7 @@ def add_arguments(parser):
 def config_box(config, name, dbu):
     words = config.get(name, "").split()
     if len(words) != 4:
-        raise ValueError(f"the flow configuration sets no {name} box")
+        raise ValueError(f"the flow configuration sets no {name}")
     return [round(float(word) * dbu) for word in words]
 
 
