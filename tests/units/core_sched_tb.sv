@@ -195,6 +195,8 @@ module core_sched_tb;
     int          tap;
     logic [3:0]  symbol;
     logic        pilot;
+    bit          bound;
+    bit          stale;
   } observation_t;
 
   observation_t source [$];
@@ -223,9 +225,13 @@ module core_sched_tb;
 
   function automatic void add_observation(int link, int tap, logic [3:0] symbol, bit pilot, int value);
     observation_t observation;
-    observation = '{value: 16'(value), link: link, tap: tap, symbol: symbol, pilot: pilot};
+    observation = '{value: 16'(value), link: link, tap: tap, symbol: symbol, pilot: pilot, bound: 1'b0,
+                    stale: 1'b0};
     source.push_back(observation);
     model_queue.push_back(observation);
+    if (model_queue.size() == 1) begin
+      model_judge();
+    end
   endfunction
 
   // reference model of the tap store and of the estimate stream
@@ -245,12 +251,6 @@ module core_sched_tb;
   int                        model_dropped = 0;
   int                        model_skipped = 0;
   int                        model_waits = 0;
-  logic [3:0]                record_symbol = '0;
-  int                        record_tag = 0;
-  bit                        record_closed = 1'b0;
-  bit                        record_valid = 1'b0;
-  bit                        record_taken = 1'b0;
-  bit                        held_offer = 1'b0;
 
   function automatic void model_sweep();
     for (int n = 0; n < SLOTS; n++) begin
@@ -261,10 +261,78 @@ module core_sched_tb;
     end
   endfunction
 
-  // one pass through the resynchronization table, where an empty queue ends the wait only if a strobe is held
-  function automatic void model_pass(logic [3:0] symbol, bit strobe_held);
-    bit ended;
+  // scheduler model: done symbols, symbol counter, held strobe and stale stream
+  bit [15:0]  model_done = '1;
+  logic [3:0] model_counter = 4'd13;
+  bit         model_held = 1'b0;
+  bit         stream_open = 1'b0;
+  logic [3:0] stream_symbol = '0;
+  int         stream_tag = 0;
+
+  function automatic logic [3:0] next_symbol(logic [3:0] symbol);
+    return (symbol == 4'd13) ? 4'd0 : symbol + 4'd1;
+  endfunction
+
+  function automatic bit model_ahead(logic [3:0] symbol);
+    int distance;
+    distance = (int'(symbol) - int'(model_counter) + 28) % 14;
+    return int'(symbol) < SYMBOLS && distance >= 1 && distance <= 6;
+  endfunction
+
+  // The model judges the head of its queue when it becomes the head and at every strobe, pass end and core reset.
+  // The core also judges an observation that waits at the port behind the head, so the stimulus lets no strobe or
+  // pass end change the outcome of such an observation before it reaches the head.
+  function automatic void model_judge();
+    if (model_queue.size() != 0 && !model_queue[0].stale) begin
+      if (!model_done[model_queue[0].symbol]) begin
+        model_queue[0].bound = 1'b1;
+      end else if (model_queue[0].bound || !model_ahead(model_queue[0].symbol)) begin
+        model_queue[0].stale = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void model_pop();
+    void'(model_queue.pop_front());
+    model_judge();
+  endfunction
+
+  // a strobe outside reset, accepted or not
+  function automatic void model_strobe(logic [3:0] symbol, bit accepted);
+    model_counter = symbol;
+    if (accepted) begin
+      model_done[symbol] = 1'b0;
+      model_held = 1'b1;
+    end
+    model_judge();
+  endfunction
+
+  function automatic void model_reset(bit offered);
+    model_done = '1;
+    model_counter = 4'd13;
+    model_held = 1'b0;
+    stream_open = 1'b0;
+    if (model_queue.size() != 0) begin
+      model_queue[0].bound = 1'b0;
+      model_queue[0].stale = offered;
+    end
+    model_judge();
+  endfunction
+
+  // One pass through the resynchronization table. A strobe held while the pass runs is taken as accepted before
+  // its first slot.
+  function automatic void model_pass(logic [3:0] symbol, bit strobe_held, bit held_slot = 1'b0);
+    logic [3:0] held_symbol;
+    bit         ended;
+    held_symbol = held_slot ? 4'd0 : next_symbol(symbol);
     ended = 1'b0;
+    if (!model_held) begin
+      model_strobe(symbol, 1'b1);
+    end
+    model_held = 1'b0;
+    if (strobe_held) begin
+      model_strobe(held_symbol, 1'b1);
+    end
     for (int n = 0; n < SLOTS; n++) begin
       bit          update;
       logic [15:0] value;
@@ -273,7 +341,6 @@ module core_sched_tb;
       if (model_pilots[n / TAPS / 16][symbol] && !ended) begin
         forever begin
           observation_t head;
-          int           distance;
           int           tag;
           if (model_queue.size() == 0) begin
             if (!strobe_held) begin
@@ -284,37 +351,37 @@ module core_sched_tb;
             break;
           end
           head = model_queue[0];
-          distance = (int'(head.symbol) - int'(symbol) + 28) % 14;
           tag = head.link * TAPS + head.tap;
-          if (held_offer || (record_valid && record_closed && head.symbol == record_symbol
-                             && (tag > record_tag || (record_taken && tag == record_tag)))) begin
-            void'(model_queue.pop_front());
+
+          // stale, or the rest of the stale stream
+          if (head.stale || (stream_open && head.symbol == stream_symbol && tag >= stream_tag)) begin
+            model_pop();
             model_dropped++;
-            held_offer = 1'b0;
-            record_symbol = head.symbol;
-            record_tag = tag;
-            record_valid = 1'b1;
-            record_taken = 1'b0;
-            record_closed = 1'b1;
-          end else if (distance >= 7 || (distance == 0 && tag < n)) begin
-            void'(model_queue.pop_front());
-            model_dropped++;
-          end else if (distance >= 1) begin
+            stream_open = 1'b1;
+            stream_symbol = head.symbol;
+            stream_tag = tag;
+            continue;
+          end
+          stream_open = 1'b0;
+
+          // waiting for its strobe, or live of the held strobe's symbol
+          if (head.symbol != symbol) begin
             ended = 1'b1;
             model_waits++;
             break;
+          end
+
+          // live of this pass
+          if (tag < n) begin
+            model_pop();
+            model_dropped++;
           end else if (tag > n) begin
             model_skipped++;
             break;
           end else begin
-            void'(model_queue.pop_front());
+            model_pop();
             update = head.pilot;
             value = head.value;
-            record_symbol = head.symbol;
-            record_tag = tag;
-            record_valid = 1'b1;
-            record_taken = 1'b1;
-            record_closed = 1'b0;
             break;
           end
         end
@@ -325,7 +392,12 @@ module core_sched_tb;
       end
       expected.push_back('{slot: n, xi: model_xi[n], xq: model_xq[n], pilot: update});
     end
-    record_closed = 1'b1;
+
+    // pass end
+    if (!(strobe_held && held_symbol == symbol)) begin
+      model_done[symbol] = 1'b1;
+    end
+    model_judge();
   endfunction
 
   function automatic void add_pass_observations(logic [3:0] symbol, int value);
@@ -459,9 +531,9 @@ module core_sched_tb;
     check(waited < 200000, "core goes idle");
   endtask
 
-  // core reset while the source offers its head, then four strobes, a commit and the sweep
-  task automatic reset_with_offer();
-    offer_in_reset = 1'b1;
+  // core reset, with or without the source's head offered through it, then strobes, a commit and the sweep
+  task automatic restart_core(bit offer, int strobes);
+    offer_in_reset = offer;
     rst_n = 1'b0;
     // the register port cancels its requests in a core reset
     commit_req = 1'b0;
@@ -471,18 +543,19 @@ module core_sched_tb;
     tick(4);
     rst_n = 1'b1;
     offer_in_reset = 1'b0;
-    record_valid = 1'b0;
-    held_offer = 1'b1;
+    model_reset(offer);
+    symbol_now = 13;
     tick(4);
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < strobes; n++) begin
       strobe();
+      symbol_now = next_symbol(symbol_now);
+      model_strobe(symbol_now, 1'b0);
     end
     commit();
     while (core_initializing || !u_pass_sched.drained) begin
       tick();
     end
     model_sweep();
-    symbol_now = 3;
   endtask
 
   task automatic commit();
@@ -492,7 +565,7 @@ module core_sched_tb;
       tick();
     end
     model_pilots = shadow_pilots;
-    record_valid = 1'b0;
+    stream_open = 1'b0;
   endtask
 
   task automatic class_access(bit write, int link, int tap, int value);
@@ -507,7 +580,7 @@ module core_sched_tb;
   // each pass but the last has the next strobe held while it runs
   task automatic run_passes(int count);
     for (int k = 0; k < count; k++) begin
-      symbol_now = (symbol_now == 13) ? 4'd0 : symbol_now + 4'd1;
+      symbol_now = next_symbol(symbol_now);
       model_pass(symbol_now, k != count - 1);
       if (k > 0) begin
         while (!core_running) begin
@@ -536,6 +609,7 @@ module core_sched_tb;
     tick(5);
     check(core_symbol == 0 && !core_running && !u_pass_sched.held_valid, "strobe while unconfigured");
     symbol_now = 0;
+    model_strobe(0, 1'b0);
 
     // first commit, then the init sweep
     shadow_pilots[0] = 14'b01000100010000;
@@ -676,7 +750,7 @@ module core_sched_tb;
     tick(3);
     commit_req = !commit_req;
     model_pilots = shadow_pilots;
-    record_valid = 1'b0;
+    stream_open = 1'b0;
     model_pass(3, 1'b0);
     strobe();
     symbol_now = 3;
@@ -691,6 +765,7 @@ module core_sched_tb;
     add_pass_observations(4, 2000);
     add_pass_observations(5, 3000);
     model_pass(4, 1'b1);
+    model_strobe(6, 1'b0);
     model_pass(5, 1'b0);
     strobe();
     while (!core_running) begin
@@ -754,11 +829,12 @@ module core_sched_tb;
     check(!obs_ready && !est_valid, "ready and valid low in reset");
     rst_n = 1'b1;
     expected.delete();
-    record_valid = 1'b0;
+    model_reset(1'b0);
     tick(5);
     check(!core_configured && !core_running && !commit_ack && count_waits_ended == 0 && core_symbol == 13,
           "state after a core reset");
     strobe();
+    model_strobe(0, 1'b0);
     tick(20);
     check(!core_running, "no pass after a core reset until a commit");
 
@@ -768,7 +844,7 @@ module core_sched_tb;
     shadow_pilots[0][4] = 1'b1;
     add_observation(0, 3, 4, 1'b1, 100);
     add_observation(0, 4, 4, 1'b1, 101);
-    reset_with_offer();
+    restart_core(1'b1, 4);
     mark = count_dropped;
     add_pass_observations(4, 7000);
     add_observation(15, TAPS - 1, 4, 1'b1, 7777);
@@ -779,15 +855,26 @@ module core_sched_tb;
           "held observations and the late repeat dropped");
     check_memory("observations held through a reset and a late repeat");
 
-    // the first observation of symbol 4 offered through a core reset, then a new stream of symbol 4 from its tag
+    // the first observation of symbol 4 offered through a core reset, then a new stream of symbol 4 from its tag,
+    // which continues the stale stream and is dropped whole, so pass 4 waits until strobe 5 ends it
     add_observation(0, 0, 4, 1'b1, 300);
-    reset_with_offer();
-    mark = count_dropped;
+    restart_core(1'b1, 4);
     add_pass_observations(4, 9000);
-    run_passes(1);
+    model_pass(4, 1'b1);
+    model_pass(5, 1'b0);
+    strobe();
+    while (source.size() != 0) begin
+      tick();
+    end
+    tick(50);
+    check(core_running && count_dropped == 16'(1 + 16 * TAPS) && count_waits_ended == 0,
+          "new stream from the tag of a held observation dropped, the pass waits");
+    strobe();
+    symbol_now = 5;
+    wait_idle();
     check(source.size() == 0 && model_queue.size() == 0, "every observation taken after the single held one");
-    check(count_dropped == 16'(mark + 1) && count_skipped == 0 && count_waits_ended == 0,
-          "single held observation dropped, the new stream from its tag taken");
+    check(count_dropped == 16'(1 + 16 * TAPS) && count_skipped == 0 && count_waits_ended == 1,
+          "single held observation and the new stream from its tag dropped, strobe 5 ends the wait");
     check_memory("new stream from the tag of a held observation");
 
     check(wrong_estimates == 0, $sformatf("%0d estimates in order and bit-exact", estimates));
