@@ -577,6 +577,26 @@ module core_sched_tb;
     class_req = !class_req;
   endtask
 
+  // passes 4 and 5, then pass 0 from a strb_slot strobe held during pass 5
+  task automatic run_to_slot_start();
+    model_pass(4, 1'b1);
+    model_pass(5, 1'b1, 1'b1);
+    model_pass(0, 1'b0);
+    strobe();
+    while (!core_running) begin
+      tick();
+    end
+    tick(3);
+    strobe();
+    while (u_pass_sched.held_valid) begin
+      tick();
+    end
+    tick(3);
+    strobe(1'b1);
+    symbol_now = 0;
+    wait_idle();
+  endtask
+
   // each pass but the last has the next strobe held while it runs
   task automatic run_passes(int count);
     for (int k = 0; k < count; k++) begin
@@ -876,6 +896,120 @@ module core_sched_tb;
     check(count_dropped == 16'(1 + 16 * TAPS) && count_skipped == 0 && count_waits_ended == 1,
           "single held observation and the new stream from its tag dropped, strobe 5 ends the wait");
     check_memory("new stream from the tag of a held observation");
+
+    // pass 4 ends on its last two observations swapped, so the earlier one is left bound to pass 4, is stale
+    // after it and is dropped at pass 13, nine symbols later
+    shadow_pilots = '0;
+    shadow_pilots[0][4] = 1'b1;
+    shadow_pilots[0][13] = 1'b1;
+    restart_core(1'b0, 4);
+    for (int n = 0; n < 16 * TAPS - 2; n++) begin
+      add_observation(n / TAPS, n % TAPS, 4, 1'b1, 11000 + n);
+    end
+    add_observation(15, TAPS - 1, 4, 1'b1, 11000 + 16 * TAPS - 1);
+    add_observation(15, TAPS - 2, 4, 1'b1, 11000 + 16 * TAPS - 2);
+    run_passes(9);
+    $display("info %0d observation(s) in the skid buffer after pass 4", obs_held);
+    add_pass_observations(13, 12000);
+    run_passes(1);
+    check(source.size() == 0 && model_queue.size() == 0 && count_dropped == 1 && count_skipped == 1
+          && count_waits_ended == 0, "observation left bound after pass 4 dropped at pass 13");
+    check_memory("observation left bound after its pass");
+
+    // The same swapped tail in pass 5 with strobe 0 (strb_slot) held. The observation left bound to pass 5 is
+    // stale after it although symbol 5 then lies ahead of the counter, and pass 1 drops it.
+    shadow_pilots = '0;
+    shadow_pilots[0][1] = 1'b1;
+    shadow_pilots[0][5] = 1'b1;
+    restart_core(1'b0, 4);
+    for (int n = 0; n < 16 * TAPS - 2; n++) begin
+      add_observation(n / TAPS, n % TAPS, 5, 1'b1, 21000 + n);
+    end
+    add_observation(15, TAPS - 1, 5, 1'b1, 21000 + 16 * TAPS - 1);
+    add_observation(15, TAPS - 2, 5, 1'b1, 21000 + 16 * TAPS - 2);
+    run_to_slot_start();
+    add_pass_observations(1, 22000);
+    run_passes(2);
+    check(source.size() == 0 && model_queue.size() == 0 && count_dropped == 1 && count_skipped == 1
+          && count_waits_ended == 0, "observation left bound after pass 5 dropped at pass 1");
+    check_memory("observation left bound while strobe 0 is held");
+
+    // Pass 4 stops after tag 9 and strobe 5 ends the wait. Tag 10 is sent after strobe 5, so it is stale at once,
+    // and its repeat at the same tag continues the stale stream at pass 13.
+    shadow_pilots = '0;
+    shadow_pilots[0][4] = 1'b1;
+    shadow_pilots[0][13] = 1'b1;
+    restart_core(1'b0, 4);
+    for (int n = 0; n < 10; n++) begin
+      add_observation(0, n, 4, 1'b1, 13000 + n);
+    end
+    run_passes(2);
+    add_observation(0, 10, 4, 1'b1, 13010);
+    add_observation(0, 10, 4, 1'b1, 13010);
+    add_pass_observations(13, 14000);
+    run_passes(8);
+    check(source.size() == 0 && model_queue.size() == 0 && count_dropped == 2 && count_skipped == 0
+          && count_waits_ended == 1, "late observation stale at once and its repeat dropped at pass 13");
+    check_memory("late observation and its repeat");
+
+    // pass 4 stops after its first observation, and the next slot's stream of symbol 4 is taken whole
+    shadow_pilots = '0;
+    shadow_pilots[0][4] = 1'b1;
+    restart_core(1'b0, 4);
+    add_observation(0, 0, 4, 1'b1, 15000);
+    run_passes(SYMBOLS);
+    add_pass_observations(4, 16000);
+    run_passes(2);
+    check(source.size() == 0 && model_queue.size() == 0 && count_dropped == 0 && count_skipped == 0
+          && count_waits_ended == 1, "stream of symbol 4 after a stopped one taken");
+    check_memory("stream after a stopped stream");
+
+    // Pass 5 stops after 100 observations with strobe 0 (strb_slot) held. The stream of symbol 1 comes one
+    // symbol before its strobe, ends the wait of pass 5 and is taken by pass 1.
+    shadow_pilots = '0;
+    shadow_pilots[0][1] = 1'b1;
+    shadow_pilots[0][5] = 1'b1;
+    restart_core(1'b0, 4);
+    for (int n = 0; n < 100; n++) begin
+      add_observation(n / TAPS, n % TAPS, 5, 1'b1, 17000 + n);
+    end
+    add_pass_observations(1, 18000);
+    run_to_slot_start();
+    check(core_symbol == 0 && count_dropped == 0 && count_waits_ended == 1,
+          "early observation of symbol 1 ends the wait of pass 5");
+    run_passes(2);
+    check(source.size() == 0 && model_queue.size() == 0 && count_dropped == 0 && count_skipped == 0
+          && count_waits_ended == 1, "early stream of symbol 1 taken by pass 1");
+    check_memory("early stream");
+
+    // Pass 0 stops after its first observation and a held strb_slot strobe ends the wait. Symbol 0 is not done
+    // at the pass end, so the stream sent after the wait is taken whole by the held pass 0.
+    shadow_pilots = '0;
+    shadow_pilots[0][0] = 1'b1;
+    restart_core(1'b0, 0);
+    add_observation(0, 0, 0, 1'b1, 19000);
+    model_pass(0, 1'b1, 1'b1);
+    strobe(1'b1);
+    while (source.size() != 0) begin
+      tick();
+    end
+    strobe(1'b1);
+    for (int n = 0; n < 10000 && count_waits_ended == 0; n++) begin
+      tick();
+    end
+    add_pass_observations(0, 20000);
+    model_pass(0, 1'b1);
+    model_pass(1, 1'b0);
+    while (u_pass_sched.held_valid) begin
+      tick();
+    end
+    tick(3);
+    strobe();
+    symbol_now = 1;
+    wait_idle();
+    check(source.size() == 0 && model_queue.size() == 0 && count_dropped == 0 && count_skipped == 0
+          && count_waits_ended == 1, "stream of symbol 0 taken by the pass held at the end of pass 0");
+    check_memory("pass 0 held through the end of pass 0");
 
     check(wrong_estimates == 0, $sformatf("%0d estimates in order and bit-exact", estimates));
     $display("%0d passed, %0d failed", passed, failed);
