@@ -180,6 +180,48 @@ class Observation:
         self.segment = segment
         self.mode = mode
         self.seen = None
+        self.index = None
+        self.queued = None
+        self.judged = None
+        self.popped = None
+        self.reset_stale = False
+
+
+# binding of an observation
+BOUND = 0
+WAITING = 1
+STALE = 2
+
+# judgement of a head against the pass
+SAME = 0
+OTHER = 1
+
+
+def ahead(symbol, counter):
+    return symbol < SYMBOLS and 1 <= (symbol - counter) % SYMBOLS <= 6
+
+
+def first_binding(symbol, flags):
+    done, counter = flags
+    if not done >> symbol & 1:
+        return BOUND
+    return WAITING if ahead(symbol, counter) else STALE
+
+
+def next_binding(state, symbol, flags):
+    done, counter = flags
+    symbol_done = done >> symbol & 1
+    if state == BOUND and symbol_done:
+        return STALE
+    if state == WAITING:
+        if not symbol_done:
+            return BOUND
+        if not ahead(symbol, counter):
+            return STALE
+    return state
+
+
+ALL_DONE = (1 << 16) - 1
 
 
 class Pass:
@@ -202,16 +244,24 @@ class Core:
         self.symbol = RESET_SYMBOL
         self.counts = [0, 0, 0, 0]
         self.queue = deque()
-        self.record = None
-        self.record_closed = False
-        self.held_offer = False
+        self.stream = None
         self.pending = None
         self.segment = 0
         self.wait_check = None
         self.offered = []
+        self.last_in_order = None
         self.passes = 0
         self.estimates = []
         self.reports = []
+
+        # Done flags and symbol counter, kept twice: with each held strobe taken as early as the stimulus lets the
+        # testbench give it, and after the running pass has ended. The history has one entry per change.
+        self.flags = [(ALL_DONE, RESET_SYMBOL), (ALL_DONE, RESET_SYMBOL)]
+        self.history = [tuple(self.flags)]
+        self.offer_from = (0, 0)
+        self.next_strobe = None
+        self.held_symbol = None
+        self.early_mark = None
 
     def count(self, which):
         self.counts[which] = min(0xFFFF, self.counts[which] + 1)
@@ -222,6 +272,72 @@ class Core:
 
     def sweep(self):
         self.store = [(0, 0, self.active.init_var, 0) for _ in range(LINKS * self.taps)]
+
+    # done flags and the symbol counter
+
+    def now(self):
+        return len(self.history) - 1
+
+    def mark(self):
+        self.history.append(tuple(self.flags))
+        return self.now()
+
+    def strobe_flags(self, symbol, accepted, orders=(0, 1)):
+        for order in orders:
+            done, _ = self.flags[order]
+            if accepted:
+                done &= ~(1 << symbol)
+            self.flags[order] = (done, symbol)
+        return self.mark()
+
+    def end_flags(self, symbol, held):
+        for order in (0, 1):
+            done, counter = self.flags[order]
+            if held[order] != symbol:
+                done |= 1 << symbol
+            self.flags[order] = (done, counter)
+        self.mark()
+
+    # An observation is first offered when it is queued or when the one before it is transferred. That transfer
+    # comes after the observation three places before it has left the block and no later than the first time the
+    # one before it is judged. Every start in that window, in both orders of the held strobe, must give the same
+    # judgement.
+    def bind(self, obs, pass_symbol):
+        if obs.reset_stale:
+            return STALE
+        now = self.now()
+        before = self.offered[obs.index - 1].judged if obs.index >= 1 else None
+        cleared = self.offered[obs.index - 3].popped if obs.index >= 3 else None
+        outcomes = set()
+        for order in (0, 1):
+            first = obs.queued[order]
+            low = first if cleared is None else max(first, cleared)
+            high = first if before is None else max(first, before)
+            for start in range(low, min(high, now) + 1):
+                state = first_binding(obs.symbol, self.history[start][order])
+                for t in range(start + 1, now + 1):
+                    if state == STALE:
+                        break
+                    state = next_binding(state, obs.symbol, self.history[t][order])
+                if state == BOUND and obs.symbol == pass_symbol:
+                    outcomes.add(SAME)
+                else:
+                    outcomes.add(STALE if state == STALE else OTHER)
+        if len(outcomes) > 1:
+            raise StimulusError(f"observation {obs.index} (symbol {obs.symbol}, link {obs.link} tap {obs.tap}) is "
+                                f"judged differently depending on when it was first offered")
+        return outcomes.pop()
+
+    def pop(self, state):
+        obs = self.queue.popleft()
+        obs.popped = self.now()
+        early = state["early"]
+        if early is not None and early["after"] is obs:
+            self.take_early(early)
+
+    def take_early(self, early):
+        if early["mark"] is None:
+            early["mark"] = self.strobe_flags(early["symbol"], early["accepted"], (0,))
 
     # resynchronization of one pilot slot against the queue head
     # None ends the wait for the rest of the pass, False leaves the slot predict-only
@@ -234,51 +350,46 @@ class Core:
             head = self.queue[0]
             if head.seen is None:
                 head.seen = number
+                head.judged = self.now()
             state["last"] = slot_index
             tag = head.link * self.taps + head.tap
-            if self.continues_record(head, tag):
-                self.queue.popleft()
+            if self.stream is not None and head.symbol == self.stream[0] and tag >= self.stream[1]:
+                binding = STALE
+            else:
+                binding = self.bind(head, symbol)
+            if binding == STALE:
+                self.pop(state)
                 self.count(DROPPED)
-                self.held_offer = False
-                self.record = (head.symbol, tag, False)
-                self.record_closed = True
+                self.stream = (head.symbol, tag)
                 continue
-            distance = (head.symbol - symbol) % SYMBOLS
-            if head.symbol >= SYMBOLS or distance >= 7:
-                self.queue.popleft()
-                self.count(DROPPED)
-                continue
-            if distance >= 1:
+            self.stream = None
+            if binding == OTHER:
                 return None
             if tag < slot_index:
-                self.queue.popleft()
+                self.pop(state)
                 self.count(DROPPED)
                 continue
             if tag > slot_index:
                 self.count(SKIPPED)
                 return False
-            self.queue.popleft()
-            self.record = (head.symbol, tag, True)
-            self.record_closed = False
+            self.pop(state)
             return (head.i, head.q) if head.pilot else False
 
-    # the 4-bit symbol cannot tell an observation 8 or more symbols old from a current one, so the stream of the
-    # last observation taken is closed when its pass ends, and the first head after a reset that found an
-    # observation offered starts a closed stream of its own. a repeat of a consumed observation continues its
-    # stream, while a new stream may start at the tag of a dropped one
-    def continues_record(self, head, tag):
-        if self.held_offer:
-            return True
-        if self.record is None or not self.record_closed:
-            return False
-        symbol, last_tag, taken = self.record
-        return head.symbol == symbol and (tag > last_tag or (taken and tag == last_tag))
-
-    def run_pass(self, job):
+    # a strobe that ends this pass can be held from the moment the observation two places before the last one
+    # listed ahead of it has left the block
+    def run_pass(self, job, strobe=None, held=None):
         number = self.passes
         self.passes += 1
         cfg = self.active
-        state = {"dry": False, "dry_slot": None, "last": -1, "ended": False}
+        early = None
+        if strobe is not None:
+            symbol, accepted = strobe
+            last = self.last_in_order
+            after = self.offered[last.index - 2] if last is not None and last.index >= 2 else None
+            early = {"symbol": symbol, "accepted": accepted, "after": after, "mark": None}
+            if after is None or after.popped is not None:
+                self.take_early(early)
+        state = {"dry": False, "dry_slot": None, "last": -1, "ended": False, "early": early}
         estimates = []
         reports = []
         for link in range(LINKS):
@@ -303,7 +414,13 @@ class Core:
                 innov_sum = accumulate(innov_sum, innov, tap == 0)
                 var_sum = accumulate(var_sum, var, tap == 0)
             reports.append((number, link, innov_sum, var_sum))
-        self.record_closed = True
+        if early is not None:
+            self.take_early(early)
+            self.early_mark = early["mark"]
+            held = early["symbol"] if early["accepted"] else None
+            self.end_flags(job.symbol, (held, None))
+        else:
+            self.end_flags(job.symbol, (held, held))
         seen = sum(1 for obs in self.offered if obs.segment == job.segment and obs.seen == number)
         return estimates, reports, state, seen
 
@@ -316,12 +433,16 @@ class Core:
         if event in ("strobe", "burst", "commit_held"):
             self.wait_check = None
         if job is not None:
-            estimates, reports, state, seen = self.run_pass(job)
+            strobe = self.next_strobe[:2] if event == "strobe" else None
+            starved = event == "strobe" and self.next_strobe[2] > 0
+            estimates, reports, state, seen = self.run_pass(job, strobe, self.held_symbol)
             if state["dry"] and event != "strobe" and not held:
                 raise StimulusError(f"pass at symbol {job.symbol} waits for an observation that never comes ({event})")
             if state["dry"]:
                 self.wait_check = (job.symbol, 3)
-            if event == "strobe" and not job.started and seen < 3:
+            if starved and not state["dry"]:
+                raise StimulusError("a strobe given on a starved pass needs a pass that waits for an observation")
+            if event == "strobe" and not starved and not job.started and seen < 3:
                 raise StimulusError("a strobe may overrun, because the pass before it is not known to have started")
             result = estimates, reports, state
         if event != "core_reset" and any(obs.mode == HELD for obs in self.queue):
@@ -361,7 +482,7 @@ class Core:
     def commit(self):
         self.active = Config(self.shadow)
         self.configured = True
-        self.record = None
+        self.stream = None
         if self.sweep_due:
             self.sweep()
             self.sweep_due = False
@@ -371,16 +492,19 @@ class Core:
             raise StimulusError("class access refused")
         return link * self.taps + tap
 
-    # observations that the IFFT holds through the reset stay queued, and the first head after it is dropped
+    # observations that the IFFT holds through the reset stay queued, and the one at the port is stale
     def core_reset(self, held=()):
         if self.queue:
             raise StimulusError("observations left in the block at a core reset")
-        for obs in held:
+        self.flags = [(ALL_DONE, RESET_SYMBOL), (ALL_DONE, RESET_SYMBOL)]
+        now = self.mark()
+        self.offer_from = (now, now)
+        for n, obs in enumerate(held):
             obs.mode = KEPT
+            obs.queued = (now, now)
+            obs.reset_stale = n == 0
         self.queue.extend(held)
-        self.held_offer = bool(held)
-        self.record = None
-        self.record_closed = False
+        self.stream = None
         self.active = Config()
         self.configured = False
         self.sweep_due = True
@@ -395,6 +519,8 @@ class Core:
         result = self.close(event)
         if result:
             self.publish(result)
+        now = self.now()
+        self.offer_from = (now, now)
 
     def run(self, ops):
         reads = {}
@@ -409,10 +535,19 @@ class Core:
                     raise StimulusError("COMMIT while a pass may be held, SYNC first")
                 self.commit()
             elif kind == "strobe":
+                starve = op[3] if len(op) > 3 else 0
+                symbol = 0 if op[1] else (self.symbol + 1) % SYMBOLS
+                self.next_strobe = (symbol, self.configured, starve)
+                self.early_mark = None
                 self.finish(kind)
-                symbol = self.advance(op[1])
+                self.advance(op[1])
                 if op[2] != symbol:
                     raise StimulusError(f"strobe sets symbol {symbol}, stimulus expects {op[2]}")
+                if self.early_mark is None:
+                    now = self.strobe_flags(symbol, self.configured)
+                    self.offer_from = (now, now)
+                else:
+                    self.offer_from = (self.early_mark, self.strobe_flags(symbol, self.configured, (1,)))
                 self.request(symbol)
             elif kind == "obs":
                 self.offer(*op[1:])
@@ -438,10 +573,15 @@ class Core:
                 count, strb_slot = op[1], op[2]
                 self.require_predict_only(kind)
                 symbol = self.advance(strb_slot)
+                queued = self.strobe_flags(symbol, self.configured)
                 for _ in range(count - 1):
-                    self.advance(False)
+                    self.strobe_flags(self.advance(False), False)
                     self.count(OVERRUN)
+                    queued = self.now()
+                self.held_symbol = symbol
                 self.finish(kind)
+                self.held_symbol = None
+                self.offer_from = (queued, queued)
                 self.request(symbol)
             elif kind == "commit_held":
                 count, strb_slot = op[1], op[2]
@@ -450,10 +590,14 @@ class Core:
                 if len(writes) != count or any(w[0] != "write" for w in writes):
                     raise StimulusError("COMMIT_HELD must be followed by its WRITEs")
                 symbol = self.advance(strb_slot)
+                queued = self.strobe_flags(symbol, self.configured)
+                self.held_symbol = symbol
                 self.finish(kind)
+                self.held_symbol = None
                 for w in writes:
                     self.write(w[1], w[2])
                 self.commit()
+                self.offer_from = (queued, queued)
                 self.request(symbol)
                 position += count
             elif kind == "core_reset":
@@ -502,8 +646,15 @@ class Core:
             waiting, left = self.wait_check
             if not 1 <= (symbol - waiting) % SYMBOLS <= 6:
                 raise StimulusError("observation could be taken by the waiting pass")
+            if self.stream is not None and self.stream[0] == symbol:
+                raise StimulusError("observation could continue the stale stream of the waiting pass")
             self.wait_check = (waiting, left - 1) if left > 1 else None
         obs = Observation(symbol, pilot, link, tap, signed(i, 16), signed(q, 16), self.segment, mode)
+        obs.index = len(self.offered)
+        now = self.now()
+        obs.queued = (now, now) if mode == LATE else self.offer_from
+        if mode == IN_ORDER:
+            self.last_in_order = obs
         self.queue.append(obs)
         self.offered.append(obs)
 
@@ -589,28 +740,72 @@ def self_test():
     check("resynchronization counters", core.counts == [2, 2, 1, 0])
     check("resynchronization slots", len(updated) == 509 and not {(0, 5), (0, 9), (15, 31)} & updated)
 
-    # a duplicate of symbol 2 waits nine symbols and would read as five later
     stream = lambda symbol, value, mode=IN_ORDER: [("obs", symbol, 1, link, tap, value, 0, mode)
                                                    for link in range(16) for tap in range(32)]
-    ops = [("write", pilots(0), 0x0804), ("commit",), ("strobe", 1, 0), ("sync",), ("strobe", 0, 1), ("sync",),
-           ("strobe", 0, 2)]
-    ops += stream(2, 20) + [("obs", 2, 1, 15, 31, 21, 0, KEPT)]
-    for symbol in range(3, 11):
-        ops += [("strobe", 0, symbol), ("sync",)]
-    ops += [("strobe", 0, 11)] + stream(11, 110) + [("end",)]
-    core = run_quietly(ops)
-    updated = [e for e in core.estimates if e[0] == 11 and e[3]]
-    check("duplicate dropped after a long pilot gap", core.counts == [1, 0, 0, 0] and len(updated) == 512)
 
-    # a reset with the rest of a stream held at the IFFT, then a new stream of the same symbol
+    def strobes(first, last):
+        return [op for symbol in range(first, last + 1) for op in (("strobe", int(symbol == 0), symbol), ("sync",))]
+
+    def updated(core, number):
+        return sum(e[3] for e in core.estimates if e[0] == number)
+
+    # tap 30 of link 15 comes after tap 31, so it is bound to pass 2, stale when that pass ends and dropped at pass 11
+    tail = stream(2, 20)
+    tail[-2], tail[-1] = tail[-1], tail[-2][:7] + (KEPT,)
+    ops = [("write", pilots(0), 0x0804), ("commit",)] + strobes(0, 1) + [("strobe", 0, 2)] + tail
+    ops += strobes(3, 10) + [("strobe", 0, 11)] + stream(11, 110) + [("end",)]
+    core = run_quietly(ops)
+    check("observation bound to its pass is stale after it", core.counts == [1, 1, 0, 0] and updated(core, 2) == 511
+          and updated(core, 11) == 512)
+
+    # the repeats of the last observation: the first is stale, the second continues its stale stream
+    ops = [("write", pilots(0), 0x0804), ("commit",)] + strobes(0, 1) + [("strobe", 0, 2)] + stream(2, 20)
+    ops += [stream(2, 21, KEPT)[-1], stream(2, 22, KEPT)[-1]]
+    ops += strobes(3, 10) + [("strobe", 0, 11)] + stream(11, 110) + [("end",)]
+    core = run_quietly(ops)
+    check("repeat continues the stale stream", core.counts == [2, 0, 0, 0] and updated(core, 11) == 512)
+
+    # the stream of symbol 2 stops after one observation, and the next slot's stream is first offered after its strobe
+    ops = [("write", pilots(0), 0x0004), ("commit",)] + strobes(0, 1) + [("strobe", 0, 2)] + stream(2, 20)[:1]
+    ops += [("strobe", 0, 3, 300), ("sync",)] + strobes(4, 13) + strobes(0, 1) + [("strobe", 0, 2)]
+    ops += stream(2, 30) + [("end",)]
+    core = run_quietly(ops)
+    check("stream after one that stopped taken whole", core.counts == [0, 0, 1, 0] and updated(core, 2) == 1
+          and updated(core, 16) == 512)
+
+    # a stream that the IFFT offers six symbols early waits at the port and is bound at its own strobe
+    ops = [("write", pilots(0), 0x0041), ("commit",), ("strobe", 1, 0)] + stream(0, 20) + stream(6, 60, KEPT)
+    ops += [("strobe", 0, 1), ("sync",)] + strobes(2, 5) + [("strobe", 0, 6), ("end",)]
+    core = run_quietly(ops)
+    check("early stream waits for its strobe", core.counts == [0, 0, 0, 0] and updated(core, 6) == 512)
+
+    # seven symbols early it reads as stale before a held strobe and waiting after it
+    ops = [("write", pilots(0), 0x0081), ("commit",), ("strobe", 1, 0)] + stream(0, 20) + stream(7, 70, KEPT)[:1]
+    ops += [("strobe", 0, 1), ("end",)]
+    core = Core()
+    try:
+        core.run(ops)
+        refused = False
+    except StimulusError:
+        refused = True
+    check("first offer that the held strobe decides refused", refused)
+
+    # a reset with the rest of a stream held at the IFFT: the one at the port is stale and the rest continue its
+    # stale stream, then a new stream of the same symbol from a lower tag closes it
     ops = [("write", pilots(0), 0x3FFF), ("write", INIT_VAR, 1 << 18), ("commit",), ("strobe", 1, 0)]
     ops += stream(0, 100)[:101] + [op[:7] + (HELD,) for op in stream(0, 200)[101:]]
     ops += [("core_reset", 101), ("commit",), ("strobe", 1, 0)] + stream(0, 300) + [("end",)]
     core = run_quietly(ops)
-    updated = [e for e in core.estimates if e[0] == 1 and e[3]]
     fresh = run_quietly(ops[:4] + stream(0, 300) + [("end",)])
-    check("held observations dropped after a core reset", core.counts == [411, 0, 0, 0] and len(updated) == 512
+    check("held observations dropped after a core reset", core.counts == [411, 0, 0, 0] and updated(core, 1) == 512
           and [e[4:] for e in core.estimates[101:]] == [e[4:] for e in fresh.estimates])
+
+    # a new stream from the tag of the one held through the reset continues its stale stream and is lost
+    ops = [("write", pilots(0), 0x0001), ("commit",), ("strobe", 1, 0)] + stream(0, 100)[:101]
+    ops += [stream(0, 200, HELD)[101], ("core_reset", 101), ("commit",), ("strobe", 1, 0)] + stream(0, 300)[101:]
+    ops += [("strobe", 0, 1), ("end",)]
+    core = run_quietly(ops)
+    check("new stream at or after a dropped tag dropped", core.counts == [412, 0, 1, 0] and updated(core, 1) == 0)
 
     print("SELF-TEST " + ("FAIL" if failures else "PASS"))
     return not failures
