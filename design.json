@@ -59,8 +59,8 @@
       "+test=errors",
       "+test=extremes",
       "+test=class,reg_reset",
-      "+test=core_reset",
-      "+test=held_reset,late_duplicate,first_stream",
+      "+test=core_reset,held_repeat,reset_pattern,stream_stops",
+      "+test=held_reset,late_duplicate,first_stream,reordered_tail,reordered_tail_next,late_stream,repeat_copies",
       "+test=axi",
       "+test=symbols",
       "+test=mantissas"

@@ -569,6 +569,9 @@ class Core:
                 self.sweep()
             elif kind == "sync" or kind == "end":
                 self.finish(kind)
+            elif kind == "counts":
+                self.finish(kind)
+                reads[position] = tuple(self.counts[:OVERRUN])
             elif kind == "burst":
                 count, strb_slot = op[1], op[2]
                 self.require_predict_only(kind)

@@ -35,6 +35,7 @@ module malchin_kct_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h0A;
   localparam logic [7:0] OP_REG_RESET_CANCEL = 8'h0B;
   localparam logic [7:0] OP_COMMIT_HELD = 8'h0C;
+  localparam logic [7:0] OP_COUNTS = 8'h0D;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // how the IFFT offers an observation, OBS [51:50]
@@ -186,6 +187,8 @@ module malchin_kct_tb;
   int report_length;
   int expected_taps [PASS_LIMIT];
   int expected_pilots [PASS_LIMIT];
+  int pass_updated [PASS_LIMIT];
+  int counted_passes;
 
   // run state
   longint cycle;
@@ -641,6 +644,9 @@ module malchin_kct_tb;
         end
         pass_last[pass] = cycle;
         pass_received[pass]++;
+        if (est_pilot) begin
+          pass_updated[pass]++;
+        end
         if (expected[60]) begin
           slot = int'(expected[77:72]) * TAPS + int'(expected[69:64]);
           if (accept_pass[slot] == pass) begin
@@ -1031,6 +1037,38 @@ module malchin_kct_tb;
     end
   endtask
 
+  // the pass asks for an observation and the IFFT offers none, for the given number of cycles in a row
+  task automatic wait_starved(input int cycles);
+    int run;
+    int waited;
+    run = 0;
+    waited = 0;
+    while (run < cycles && waited < STALL_LIMIT && !finishing) begin
+      @(posedge clk);
+      waited++;
+      run = (obs_ready && !obs_valid) ? run + 1 : 0;
+    end
+    if (run < cycles) begin
+      fail($sformatf("the pass before strobe word %0d never waited %0d cycles for an observation", stim_position,
+                     cycles));
+    end
+  endtask
+
+  // updated slots of every pass since the last check, then the counters
+  task automatic check_counts(input logic [63:0] word);
+    wait_received_so_far();
+    for (int pass = counted_passes; pass < passes_requested; pass++) begin
+      $display("pass %0d: %0d of %0d estimates updated", pass, pass_updated[pass], pass_received[pass]);
+      if (pass_updated[pass] != expected_pilots[pass]) begin
+        fail($sformatf("pass %0d updated %0d slots, expected %0d", pass, pass_updated[pass], expected_pilots[pass]));
+      end
+    end
+    counted_passes = passes_requested;
+    expect_read(ADDR_OBS_DROPPED, {16'h0, word[47:32]}, OKAY);
+    expect_read(ADDR_OBS_SKIPPED, {16'h0, word[31:16]}, OKAY);
+    expect_read(ADDR_WAITS_ENDED, {16'h0, word[15:0]}, OKAY);
+  endtask
+
   task automatic commit_configuration();
     expect_write(ADDR_CTRL, CTRL_COMMIT, 4'hF, OKAY);
     poll_register(ADDR_STATUS, 32'h31, 32'h10, "the commit");
@@ -1232,6 +1270,9 @@ module malchin_kct_tb;
           while (queue_head < must_take && !finishing) begin
             @(posedge clk);
           end
+          if (word[27:16] != 0) begin
+            wait_starved(int'(word[27:16]));
+          end
           send_strobes(1, word[8]);
           symbol = int'(word[3:0]);
           if (configured) begin
@@ -1264,6 +1305,10 @@ module malchin_kct_tb;
 
         OP_SYNC: begin
           wait_received_so_far();
+        end
+
+        OP_COUNTS: begin
+          check_counts(word);
         end
 
         OP_BURST: begin
@@ -1873,7 +1918,9 @@ module malchin_kct_tb;
       pass_last[pass] = 0;
       expected_taps[pass] = 0;
       expected_pilots[pass] = 0;
+      pass_updated[pass] = 0;
     end
+    counted_passes = 0;
     latency_max = 0;
     latency_matched = 0;
     hold_armed = 1'b0;
@@ -1908,7 +1955,9 @@ module malchin_kct_tb;
   function automatic bit vector_case(input string name);
     return name == "workload" || name == "errors" || name == "extremes" || name == "class" || name == "core_reset"
            || name == "reg_reset" || name == "symbols" || name == "mantissas" || name == "held_reset"
-           || name == "late_duplicate" || name == "first_stream";
+           || name == "late_duplicate" || name == "first_stream" || name == "reordered_tail"
+           || name == "reordered_tail_next" || name == "late_stream" || name == "held_repeat"
+           || name == "repeat_copies" || name == "reset_pattern" || name == "stream_stops";
   endfunction
 
   // main sequence
