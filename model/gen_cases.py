@@ -722,8 +722,8 @@ def reset_pattern():
     return stim.ops
 
 
-# symbol 2's stream stops after its first observation, a starved strobe 3 ends the wait, and the next slot's
-# stream of symbol 2 comes whole
+# symbol 2's stream stops after its first observation and a starved strobe 3 ends the wait. The next slot's stream
+# of symbol 2 comes whole one symbol early and waits at the port through pass 1, the slot after on time.
 def stream_stops():
     case = StaleCase(0x0004, 131)
     stim = case.stim
@@ -732,7 +732,14 @@ def stream_stops():
         stim.observe(observations[:1])
         if number == 3:
             stim.counts()
-    case.slot(last=3)
+    case.next_pass(strb_slot=True)
+    case.next_pass()
+    early = pilot_observations(case.channel, case.cfg, 2)
+    stim.observe(offered(early, model.KEPT))
+    case.next_pass()
+    case.next_pass()
+    stim.counts()
+    case.slot(last=2)
     stim.counts()
     stim.end()
     return stim.ops
