@@ -539,7 +539,9 @@ holds 50,780 instances. The 6,867 standard cells added after synthesis are mostl
 clock tree and 270 at global route), the clock tree and the repair buffers. ``TAPS`` therefore stays at 32.
 
 At the starting utilization of 56%, counted with the scan flops, the core is 164.592 x 131.490 um, an aspect ratio
-of 1.25, inside a die of 168.666 x 135.733 um. The outline is fixed at RTL freeze.
+of 1.25, inside a die of 168.666 x 135.733 um. The outline is fixed at RTL freeze, and the flow sets the die and the
+core area (``DIE_AREA`` and ``CORE_AREA``) rather than a utilization, so the outline does not follow later changes of
+the synthesized area. The rows snap to the core from (2.052, 2.16).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~

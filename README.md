@@ -87,10 +87,11 @@ global placement, outside the port zones and the macro channel mouths, and keeps
 flop is clocked by the tree of the flops around it and is an element of a scan chain. `make views` lists every
 spare (`views/malchin_kct_spares.csv`).
 
-Release 1.3 also changes the RTL and the flow. The scheduler closes the stream of the last observation taken when
-its pass ends and drops an observation that continues it, so that a repeat or the late rest of a stream before a
-long pilot gap, and observations that an IFFT holds through a core reset, are no longer taken as current or later
-(implementation plan, Resynchronization). The ECO applies the flow's don't-use list. The shift mode leaves
+Release 1.3 also changes the RTL and the flow. The scheduler binds each observation to the pass of its symbol
+while it is offered and drops it once that pass has ended, together with the observations that continue its
+stream, so that a late, repeated or reordered observation before a long pilot gap, a late stream and observations
+that an IFFT holds through a core reset are no longer taken as current or later (implementation plan,
+Resynchronization). The flow takes the plan's outline instead of sizing the core from the synthesized area. The ECO applies the flow's don't-use list. The shift mode leaves
 `scan_en` free, so that its paths are timed and every clock gate passes the clock, and the hold-margin script fails
 on a register without a clock arrival. Each scan chain starts on the logic leaf nearest its segment's mean arrival,
 and the ECO stage ends by making the last eight stages of the scan enable before each `scan_out` port SLVT.
@@ -123,9 +124,9 @@ layout, which has not been run. Every own check passed on that database. The vie
 ## RTL freeze
 
 The RTL is frozen. The plan's outline is a die of 168.666 x 135.733 um with a core of 164.592 x 131.490 um (aspect
-ratio 1.25). The flow sets it by a starting utilization of 56%, so the outline follows the synthesized area, and the
-release 1.3 run's die came out at 169.218 x 136.174 um. A later RTL change needs a reason from a report, a review or a
-failing test, and is listed with that reason in the run record.
+ratio 1.25). The flow sets it through `DIE_AREA` and `CORE_AREA` whatever the synthesized area, and
+`scripts/check_utilization.py` and `scripts/check_floorplan.py` fail on any other die or core. A later RTL change
+needs a reason from a report, a review or a failing test, and is listed with that reason in the run record.
 
 ## Layout of the repository
 
@@ -162,8 +163,9 @@ elaboration at 24 to 40 taps, a 28-tap workload, a four-state check after reset,
 placement with its gates, the floorplan check and the hold-margin script's register coverage in both modes,
 `signoff run --early` on the placed database, the Vt share, utilization, and the scan shift simulation. Each of
 the four-state, Vt, outline, floorplan and coverage checks is also run once on a bad input and must fail with its
-own message: the floorplan check on a macro out of its row, a missing spare and a don't-use delay cell on the scan
-enable, and the coverage check on a shift mode that holds `scan_en` high.
+own message: the outline checks on release 1.3's first die of 169.218 x 136.174 um, the floorplan check on a macro
+out of its row, a missing spare and a don't-use delay cell on the scan enable, and the coverage check on a shift
+mode that holds `scan_en` high.
 
 The whole flow and sign-off, from a clean checkout to the GDS:
 
