@@ -101,13 +101,100 @@ On the real RTL the run prints ``held pass 3 began 19 cycles after the last esti
 Draw after the stale-observation mend
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scheduler's record of the last stream (``last_valid``, ``last_taken``, ``last_closed``, ``held_offer``) changed
-the RTL, and with it the numbering of the default draw. ``signoff run signoff/malchin_kct.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit 31e9d61 passed with 28 of 30 and 19 of 20. The survivors are
-16, 24 and 102, which are the faults argued below as 15, 23 and 102, so the arguments hold under the new numbers.
-Two mutants fell in the new record logic, and ``test=axi`` caught both. The release 1.3 run's record at 7346d54
-proved 16 and 24 equivalent and left 31 (the fault argued below as 30) and 102, with 29 of 30 and 19 of 20. Coverage was 887 of 895 lines and 248 of 252
-branches.
+The stale-observation rule of the scheduler replaced the record of the last stream, and the default draw was
+renumbered with it. ``signoff run signoff/malchin_kct.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff_function`` at commit 92944e6 passed all five checks. All twelve runs pass, and coverage is 902 of 910
+lines and 250 of 254 branches. The branches not reached are the saturation arms of the updated state in
+``kf_update``, the same four as in the release 1.3 record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Survivors
+   * - release 1.3 record, 7346d54
+     - 29
+     - 19
+     - 31 and 102, with 16 and 24 proved equivalent
+   * - last-stream record, 31e9d61
+     - 28
+     - 19
+     - 16, 24 and 102
+   * - stale-observation rule, 92944e6
+     - 28
+     - 18
+     - 21, 28, 96 and 104
+
+Three of the four survivors carry the change text of a fault argued below, so those arguments hold under the new
+numbers. No other survivor appeared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Argued as
+   * - 21
+     - a carry-save bit of the ``t`` tree in ``kf_gain`` (``rtl/kf_gain.sv:56``)
+     - 23
+   * - 28
+     - ``class_step[0]`` stuck at 1 in the ``class_rdata`` capture of ``tap_store``
+     - 30
+   * - 104
+     - bit 2 of ``quiet + 1`` inverted in the drain counter of ``pass_sched``
+     - 102
+   * - 96
+     - ``source_tag[k] >= rest_tag`` stuck at 0 in ``head_drop`` of ``pass_sched``
+     - not caught, below
+
+Stale stream continued from a skid buffer entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 96 stops one source of ``head_source`` from continuing the open stale stream, and the report does not say
+which. It is not source 0, the input register. ``core_reset``, ``held_reset`` and ``axi`` drop the rest of a stream
+from the input register, and all three runs fail on a copy with that source mutated by hand. For an entry of the skid
+buffer (source 1 or 2) the mutant changes an output only when an observation that continues the stream, and is not
+stale itself, is judged from that entry. No run does this, and no stimulus that the reference model accepts can.
+
+The lookahead asks for an observation two slots ahead and the transfer takes two cycles, so at one slot a cycle an
+observation reaches the input register in the cycle of its own slot, and a pilot slot judges it there. An
+observation is left in an entry only behind a head that stays, which is a live observation of the pass with its tag
+ahead or one that ends the wait. Either one closes the stale stream when it is judged. Of two observations left in
+the buffer, the second was first offered when the first was transferred, one edge before the first was judged and
+found not stale. Both are then bound to the same pass or wait for the same strobe, and they become stale together.
+The one exception is the observation transferred in the cycle in which a starved wait ends on a held strobe. It
+reaches an entry unjudged, with the stream still open, and meets the next pass at its first pilot slot. The
+stimulus rules of the reference model require the first three observations after that strobe to be of a later
+symbol than the waiting pass and not of the open stale stream, so it is never a continuation.
+
+The case proposed with issue 29 was tried first. A core reset cuts symbol 0's stream on carrier 1 after 101
+transfers with the rest held at the IFFT, the same pattern is committed and a strobe with ``strb_slot`` follows.
+The model accepts it and the RTL passes it. A probe in a copy of the testbench outside the repository showed that all
+411 drops came from the input register with the buffer empty, because the held observation arrives in the cycle of
+slot 512. The mutation was applied by hand to a copy of ``rtl/pass_sched.sv`` outside the repository, with ``rest``
+false for source 1 and then for source 2, and both copies passed the case. It was not added.
+
+A stimulus through the exception was also built, with pilots on carrier 0 for symbols 0 and 2. The pass of symbol 2
+takes three observations and then three copies of link 0 tap 0 of symbol 0, which are stale and open a stream at
+tag 0. A starved strobe with ``strb_slot`` ends the wait, and symbol 0's stream follows. This is done twice. The
+reference model refuses it::
+
+    kct_model.StimulusError: observation could be taken by the waiting pass
+
+With that check removed it gives ``observation could continue the stale stream of the waiting pass``. With both
+removed in a copy of the model outside the repository, the vectors pass on the real RTL. The first observation of
+symbol 0's stream was transferred in the cycle in which the wait ended and was dropped from entry 0 in the first
+round and from entry 1 in the second. Each hand mutant takes the stream that the design drops whole::
+
+    source 1: BENCH FAIL estimate 6144 of pass 3: got link 0 tap 0 pilot 1 i 00ce1 q 3f412 var 00159,
+              expected link 0 tap 0 pilot 0 i 00dfa q 3ea26 var 00203 (309 failed checks)
+    source 2: BENCH FAIL estimate 16384 of pass 8: got link 0 tap 0 pilot 1 i 012ea q 3f90e var 000d2,
+              expected link 0 tap 0 pilot 0 i 01536 q 3f711 var 00106 (309 failed checks)
+
+The stimulus rules were not changed, so this stimulus is not in the bench and 96 stays a survivor. The design can
+still reach the fault, so it is not listed with the survivors below.
 
 Survivors that cannot change an output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
