@@ -185,6 +185,7 @@ class Observation:
         self.judged = None
         self.popped = None
         self.reset_stale = False
+        self.race = False
 
 
 # binding of an observation
@@ -355,6 +356,9 @@ class Core:
             tag = head.link * self.taps + head.tap
             if self.stream is not None and head.symbol == self.stream[0] and tag >= self.stream[1]:
                 binding = STALE
+            elif head.race:
+                raise StimulusError(f"observation {head.index} came around a starved strobe as a continuation of the "
+                                    f"stale stream, but the stream was closed before it was judged")
             else:
                 binding = self.bind(head, symbol)
             if binding == STALE:
@@ -439,7 +443,7 @@ class Core:
             if state["dry"] and event != "strobe" and not held:
                 raise StimulusError(f"pass at symbol {job.symbol} waits for an observation that never comes ({event})")
             if state["dry"]:
-                self.wait_check = (job.symbol, 3)
+                self.wait_check = (job.symbol, 3, self.stream)
             if starved and not state["dry"]:
                 raise StimulusError("a strobe given on a starved pass needs a pass that waits for an observation")
             if event == "strobe" and not starved and not job.started and seen < 3:
@@ -645,14 +649,25 @@ class Core:
             raise StimulusError("observation field out of range")
         if self.pending is None and mode == LATE:
             raise StimulusError("a late observation needs a pass before it")
-        if self.wait_check and symbol < SYMBOLS and mode != LATE:
-            waiting, left = self.wait_check
-            if not 1 <= (symbol - waiting) % SYMBOLS <= 6:
-                raise StimulusError("observation could be taken by the waiting pass")
-            if self.stream is not None and self.stream[0] == symbol:
-                raise StimulusError("observation could continue the stale stream of the waiting pass")
-            self.wait_check = (waiting, left - 1) if left > 1 else None
+        # A continuation of the open stale stream is dropped whether the waiting pass or the next one judges it, so
+        # it may race the starved strobe. It does not use up the window, because its drop lets one more in.
+        race = False
+        if self.wait_check and mode != LATE:
+            waiting, left, chain = self.wait_check
+            tag = link * self.taps + tap
+            if symbol >= SYMBOLS:
+                self.wait_check = (waiting, left, None)
+            elif chain is not None and symbol == chain[0] and tag >= chain[1]:
+                race = True
+                self.wait_check = (waiting, left, (symbol, tag))
+            else:
+                if not 1 <= (symbol - waiting) % SYMBOLS <= 6:
+                    raise StimulusError("observation could be taken by the waiting pass")
+                if self.stream is not None and self.stream[0] == symbol:
+                    raise StimulusError("observation could continue the stale stream of the waiting pass")
+                self.wait_check = (waiting, left - 1, None) if left > 1 else None
         obs = Observation(symbol, pilot, link, tap, signed(i, 16), signed(q, 16), self.segment, mode)
+        obs.race = race
         obs.index = len(self.offered)
         now = self.now()
         obs.queued = (now, now) if mode == LATE else self.offer_from
@@ -809,6 +824,31 @@ def self_test():
     ops += [("strobe", 0, 1), ("end",)]
     core = run_quietly(ops)
     check("new stream at or after a dropped tag dropped", core.counts == [412, 0, 1, 0] and updated(core, 1) == 0)
+
+    # stale copies of symbol 0 open a stream in pass 2, and symbol 0's stream right after the starved strobe that
+    # ends pass 2's wait continues it, so it is dropped whole
+    def race(copy_tap, after):
+        copy = ("obs", 0, 1, 0, copy_tap, 5, -5)
+        ops = [("write", pilots(0), 0x0005), ("commit",), ("strobe", 1, 0)] + stream(0, 20) + strobes(1, 1)
+        return ops + [("strobe", 0, 2)] + stream(2, 30)[:3] + [copy] * 3 + after + [("end",)]
+
+    def refused(ops):
+        try:
+            Core().run(ops)
+        except StimulusError:
+            return True
+        return False
+
+    core = run_quietly(race(0, [("strobe", 1, 0, 300)] + stream(0, 40) + [("strobe", 0, 1, 300)]))
+    check("continuation around a starved strobe dropped", core.counts == [515, 0, 2, 0] and updated(core, 2) == 3
+          and updated(core, 3) == 0)
+    check("observation around a starved strobe that breaks the stream refused",
+          refused(race(1, [("strobe", 1, 0, 300)] + stream(0, 40) + [("strobe", 0, 1, 300)])))
+
+    # a commit closes the stream before the next pilot pass judges the kept continuation
+    late_commit = [("strobe", 0, 3, 300), ("obs", 0, 1, 0, 0, 6, -6, KEPT), ("sync",), ("write", pilots(0), 0x0005),
+                   ("commit",), ("strobe", 1, 0)]
+    check("continuation judged after a commit refused", refused(race(0, late_commit)))
 
     print("SELF-TEST " + ("FAIL" if failures else "PASS"))
     return not failures
