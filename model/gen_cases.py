@@ -745,6 +745,28 @@ def stream_stops():
     return stim.ops
 
 
+# Three stale copies of link 0 tap 0 of symbol 0 in symbol 2's pass open a stale stream. Symbol 0's stream follows a
+# starved strobe with strb_slot, so its first observation races the strobe and reaches the skid buffer unjudged. It
+# continues the stream in either order and the pass of symbol 0 loses every observation. Done twice, because the two
+# rounds leave it in different skid buffer entries.
+def stream_race():
+    case = StaleCase(0x0005, 139)
+    stim = case.stim
+    copy = ("obs", 0, 1, 0, 0, 1234, -1234)
+    for _ in range(2):
+        symbol, observations = case.next_pass(strb_slot=True)
+        stim.observe(observations)
+        case.next_pass()
+        symbol, observations = case.next_pass()
+        stim.observe(observations[:3] + [copy] * 3)
+        symbol, observations = case.next_pass(strb_slot=True, starve=300)
+        stim.observe(observations)
+        case.next_pass(starve=300)
+        stim.counts()
+    stim.end()
+    return stim.ops
+
+
 def reg_reset():
     cfg = workload_config([0x3333, 0x3333, 0x1111, 0x1111])
     classes = workload_classes()
@@ -939,6 +961,7 @@ CASE_LIST = [
     ("repeat_copies", repeat_copies, TAPS),
     ("reset_pattern", reset_pattern, TAPS),
     ("stream_stops", stream_stops, TAPS),
+    ("stream_race", stream_race, TAPS),
     ("workload28", workload28, 28),
     ("symbols", symbols, TAPS),
     ("mantissas", mantissas, TAPS),

@@ -1957,7 +1957,8 @@ module malchin_kct_tb;
            || name == "reg_reset" || name == "symbols" || name == "mantissas" || name == "held_reset"
            || name == "late_duplicate" || name == "first_stream" || name == "reordered_tail"
            || name == "reordered_tail_next" || name == "late_stream" || name == "held_repeat"
-           || name == "repeat_copies" || name == "reset_pattern" || name == "stream_stops";
+           || name == "repeat_copies" || name == "reset_pattern" || name == "stream_stops"
+           || name == "stream_race";
   endfunction
 
   // main sequence
