@@ -1,7 +1,7 @@
 Function checks
 ===============
 
-The testbench has twelve runs. All pass on the RTL in about 17 s of Verilator time, and sign-off's coverage check
+The testbench has twelve runs. All pass on the RTL in about 33 s of Verilator time, and sign-off's coverage check
 passes. The figures of the workload run are ``pass_cycles`` 2048, ``pass_taps`` 2048 and ``latency_cycles`` 18.
 
 Stalls hung under sign-off's build
@@ -126,9 +126,15 @@ lines and 250 of 254 branches. The branches not reached are the saturation arms 
      - 28
      - 18
      - 21, 28, 96 and 104
+   * - with ``stream_race``, 3a3f265
+     - 28
+     - 19
+     - 21, 28 and 104
 
-Three of the four survivors carry the change text of a fault argued below, so those arguments hold under the new
-numbers. No other survivor appeared.
+The last row is the same command at commit 3a3f265, which adds the ``stream_race`` case below to the ``core_reset``
+run. All five checks pass, the twelve runs take 32.8 s of Verilator time, and coverage is unchanged. Mutant 96 is
+caught by the ``core_reset`` run. The three survivors left carry the change text of a fault argued below, so those
+arguments hold under the new numbers. No other survivor appeared in either draw.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +153,7 @@ numbers. No other survivor appeared.
      - 102
    * - 96
      - ``source_tag[k] >= rest_tag`` stuck at 0 in ``head_drop`` of ``pass_sched``
-     - not caught, below
+     - caught by ``stream_race`` since 3a3f265 (below)
 
 Stale stream continued from a skid buffer entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +162,8 @@ Mutant 96 stops one source of ``head_source`` from continuing the open stale str
 which. It is not source 0, the input register. ``core_reset``, ``held_reset`` and ``axi`` drop the rest of a stream
 from the input register, and all three runs fail on a copy with that source mutated by hand. For an entry of the skid
 buffer (source 1 or 2) the mutant changes an output only when an observation that continues the stream, and is not
-stale itself, is judged from that entry. No run does this, and no stimulus that the reference model accepts can.
+stale itself, is judged from that entry. Until 3a3f265 no run did this, and no stimulus that the reference model
+accepted could.
 
 The lookahead asks for an observation two slots ahead and the transfer takes two cycles, so at one slot a cycle an
 observation reaches the input register in the cycle of its own slot, and a pilot slot judges it there. An
@@ -165,9 +172,9 @@ ahead or one that ends the wait. Either one closes the stale stream when it is j
 the buffer, the second was first offered when the first was transferred, one edge before the first was judged and
 found not stale. Both are then bound to the same pass or wait for the same strobe, and they become stale together.
 The one exception is the observation transferred in the cycle in which a starved wait ends on a held strobe. It
-reaches an entry unjudged, with the stream still open, and meets the next pass at its first pilot slot. The
-stimulus rules of the reference model require the first three observations after that strobe to be of a later
-symbol than the waiting pass and not of the open stale stream, so it is never a continuation.
+reaches an entry unjudged, with the stream still open, and meets the next pass at its first pilot slot. Until
+3a3f265 the stimulus rules of the reference model required the first three observations after that strobe to be of
+a later symbol than the waiting pass and not of the open stale stream, so it was never a continuation.
 
 The case proposed with issue 29 was tried first. A core reset cuts symbol 0's stream on carrier 1 after 101
 transfers with the rest held at the IFFT, the same pattern is committed and a strobe with ``strb_slot`` follows.
@@ -176,25 +183,45 @@ The model accepts it and the RTL passes it. A probe in a copy of the testbench o
 slot 512. The mutation was applied by hand to a copy of ``rtl/pass_sched.sv`` outside the repository, with ``rest``
 false for source 1 and then for source 2, and both copies passed the case. It was not added.
 
-A stimulus through the exception was also built, with pilots on carrier 0 for symbols 0 and 2. The pass of symbol 2
+A stimulus through the exception was built next, with pilots on carrier 0 for symbols 0 and 2. The pass of symbol 2
 takes three observations and then three copies of link 0 tap 0 of symbol 0, which are stale and open a stream at
 tag 0. A starved strobe with ``strb_slot`` ends the wait, and symbol 0's stream follows. This is done twice. The
-reference model refuses it::
+reference model at 92944e6 refused it::
 
     kct_model.StimulusError: observation could be taken by the waiting pass
 
-With that check removed it gives ``observation could continue the stale stream of the waiting pass``. With both
-removed in a copy of the model outside the repository, the vectors pass on the real RTL. The first observation of
-symbol 0's stream was transferred in the cycle in which the wait ended and was dropped from entry 0 in the first
-round and from entry 1 in the second. Each hand mutant takes the stream that the design drops whole::
+The race cannot change an outcome, which was checked against ``pass_sched``. If the first observation of symbol 0 is
+judged before the strobe ends the wait, ``rest`` makes it a drop at the waiting slot whatever its binding. The drop
+leaves ``rest_open`` set and ``head_later`` low, so the wait goes on and later ends on ``starved`` with no head. If
+the strobe comes first, ``starved`` ends the wait with ``head_valid`` low. ``rest_open`` changes only when a head is
+judged at a pilot slot, on ``cfg_load`` or on a core reset, so the stream is still open when the next pilot slot drops
+the observation as a continuation. Each order drops every observation of the stream once and ends each of the two
+waits once on a starved strobe. The waiting pass is predict-only from its waiting slot on and the pass of symbol 0
+from its first slot on, so estimates, ``OBS_DROPPED`` and ``WAITS_ENDED`` agree. No order with another outcome was
+found. A drop at the waiting slot also lets the lookahead fetch the next observation, so the waiting pass can judge
+more than three after the strobe.
 
-    source 1: BENCH FAIL estimate 6144 of pass 3: got link 0 tap 0 pilot 1 i 00ce1 q 3f412 var 00159,
-              expected link 0 tap 0 pilot 0 i 00dfa q 3ea26 var 00203 (309 failed checks)
-    source 2: BENCH FAIL estimate 16384 of pass 8: got link 0 tap 0 pilot 1 i 012ea q 3f90e var 000d2,
-              expected link 0 tap 0 pilot 0 i 01536 q 3f711 var 00106 (309 failed checks)
+The model now accepts the race. Observations that continue the open stale stream one after another, from the first
+after the starved strobe on, are exempt from the three-observation rule and do not count among the three. One that
+the stream no longer takes when the next pilot pass judges it, for example after a commit, is refused. The
+self-test checks the accepted race and both refusals, and the other cases are reproduced byte for byte. The stimulus
+is the ``stream_race`` case, and its vectors equal those of the relaxed model copy used before.
 
-The stimulus rules were not changed, so this stimulus is not in the bench and 96 stays a survivor. The design can
-still reach the fault, so it is not listed with the survivors below.
+A probe in a copy of the testbench outside the repository showed that the first observation of symbol 0 is dropped
+as a live continuation from source 1 in the first round and from source 2 in the second. The mutation was applied by
+hand to copies of ``rtl/pass_sched.sv`` outside the repository, with ``rest`` false for source 1 and then for
+source 2, and the ``core_reset`` run was built with Verilator for each copy and for the real RTL. Each mutant takes
+the stream that the design drops whole::
+
+    source 1: check failed at cycle 133814: estimate 6144 of pass 3: got link 0 tap 0 pilot 1 i 00ce1 q 3f412
+              var 00159, expected link 0 tap 0 pilot 0 i 00dfa q 3ea26 var 00203
+              BENCH FAIL estimate 6144 of pass 3: ... (309 failed checks)
+    source 2: check failed at cycle 145270: estimate 16384 of pass 8: got link 0 tap 0 pilot 1 i 012ea q 3f90e
+              var 000d2, expected link 0 tap 0 pilot 0 i 01536 q 3f711 var 00106
+              BENCH FAIL estimate 16384 of pass 8: ... (309 failed checks)
+
+The four cases before ``stream_race`` in the run pass on both mutants, so ``stream_race`` alone catches them. On the
+real RTL the run passes in 5.1 s. Sign-off's mutant 96 fails with the first line of source 1.
 
 Survivors that cannot change an output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
