@@ -389,11 +389,11 @@ Requests that meet
      - sets the symbol counter, requests nothing
    * - observation offered while ``rst_n`` is low
      - not accepted, ``obs_ready`` is low; if still offered when the core leaves reset, it is dropped at the first
-       pilot pass with the rest of its stream, and with a new stream of its symbol that follows it from an equal
-       or higher tag
+       pilot pass with the rest of its stream, and with a new stream of its symbol that follows them from a tag at
+       or after the last held one
    * - observation transferred at the edge where ``rst_n`` is first sampled low
      - discarded; offered again through the reset, it is dropped at the first pilot pass with the rest of its
-       stream, and with a new stream of its symbol that follows it from an equal or higher tag
+       stream, and with a new stream of its symbol that follows them from a tag at or after the last held one
    * - class command at the edge where ``rst_n`` is first sampled low
      - refused with SLVERR, as while the core is in reset
    * - ``reg_rst_n`` while a class access is busy
