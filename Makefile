@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place images clean ci-flow flow-gates check-floorplan check-floorplan-fails
 .PHONY: check-hold-coverage check-hold-coverage-fails
-.PHONY: cts grt route eco eco-variant final images-final views signoff hold-margin spare-trial
+.PHONY: cts grt route eco eco-variant eco-finish final images-final views signoff hold-margin spare-trial
 
 synth floorplan:
 	$(ORFS) $@
@@ -136,6 +136,10 @@ eco-variant:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@# the stock run target pipes through tee, so the last message stands for the exit status
 	grep -q "FLW-0956" $(LOGS)/5_2_eco.log
+	$(MAKE) --no-print-directory eco-finish
+
+# from the ECO's routed database on: the scan enable stage, fill, the final report and the GDS
+eco-finish:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_enable.tcl RUN_LOG_NAME_STEM=5_2_eco_scan_enable
 	grep -q "FLW-0976" $(LOGS)/5_2_eco_scan_enable.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-final do-gds

@@ -122,8 +122,8 @@ export SETUP_SLACK_MARGIN = 5
 export ECO_SETUP_SLACK_MARGIN = 15
 # rounds of setup sizing, each judged again on the extraction (flow/eco_sizing.tcl)
 export ECO_SETUP_ROUNDS = 3
-# stages before each scan_out port made SLVT after the ECO (flow/eco_scan_enable.tcl)
-export ECO_SCAN_ENABLE_STAGES = 8
+# stages before each scan_out port made SLVT after the ECO, up to the port's input buffer (flow/eco_scan_enable.tcl)
+export ECO_SCAN_ENABLE_STAGES = 24
 # percent; one signal pin was 5% over its slew limit once extracted
 export SLEW_MARGIN = 10
 

@@ -4,9 +4,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Flow only: the flow times scan_en's setup in no stage, so placement repair builds its tree as a chain of
-# buffers, and the chain's tail to the scan_out gates can miss the shift mode's 10 ns. The last stages before each
-# scan_out port are made SLVT, whose cells have the same footprint and pins, so the route stays as it is. The
-# stages are far enough down the chain that their loads keep hundreds of ps of hold slack.
+# buffers, and the chain to the scan_out gates can miss the shift mode's 10 ns. The stages before each scan_out
+# port are made SLVT, whose cells have the same footprint and pins, so the route stays as it is. The walk stops at
+# the port's input buffer and at hold buffers, which keep their Vt so that the loads nearest the port keep their
+# hold slack.
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -28,6 +29,9 @@ foreach bterm [$block getBTerms] {
       utl::error FLW 975 "no driver on [$net getName], stage $stage before [$bterm getName]"
     }
     set inst [$driver getInst]
+    if { [regexp {^(input|hold)[0-9]+$} [$inst getName]] } {
+      break
+    }
     set master_name [[$inst getMaster] getName]
     if { [regexp {^(.+_ASAP7_75t_)(L|R)$} $master_name -> stem] } {
       $inst swapMaster [$db findMaster ${stem}SL]
