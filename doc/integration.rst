@@ -340,9 +340,9 @@ Hold margin and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in both modes, and in the
-release 1.2 run the ``clk`` to ``reg_clk`` crossings kept at least 47 ps. The smallest hold slacks are +18.8 ps at SS, +15.8 ps at TT and
-+7.9 ps at FF (release 1.3 run, ``runs/release13.rst``, in which every one of the 7,262 registers was timed in
-each mode and corner). The margin is there because a chip that times the block flat reads hold inside it worse
+release 1.2 run the ``clk`` to ``reg_clk`` crossings kept at least 47 ps. The smallest hold slacks are +11.7 ps at SS,
++15.4 ps at TT and +7.9 ps at FF (frozen-outline run, ``runs/frozen_outline.rst``, in which every one of the 7,286
+registers was timed in each mode and corner). The margin is there because a chip that times the block flat reads hold inside it worse
 than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
 ``reg_clk`` in its own session, while the constraint files keep the 8 ps of the specification.
 ``scripts/hold_margin.tcl`` prints how many registers it times in each mode and corner, and fails when any
@@ -511,21 +511,22 @@ therefore follows the clock tree and not the placement, and the chain definition
      - Flops
      - ``scan_out`` parity
      - Lockup latches
-   * - 0 to 4
-     - 894 each
+   * - 0
+     - 910
      - 0
+     - one
+   * - 1 to 4
+     - 909 each
+     - 1
      - one each
-   * - 5
-     - 894
-     - 0
-     - none
-   * - 6 and 7
-     - 893 each
+   * - 5 to 7
+     - 909 each
      - 1
      - none
 
-These are the chain definitions of the signed database (7,150 flops). In the shift mode sign-off finds a setup
-slack of +4.73 ns at SS and the same hold slack as in the functional mode. The shift simulation of
+These are the chain definitions of the signed database (7,273 flops). In the shift mode sign-off finds a setup
+slack of +13.2 ps at SS, on ``scan_en`` to ``scan_out`` through the scan enable's buffer chain, and the same hold
+slack as in the functional mode (frozen-outline run). The shift simulation of
 ``tests/scan/run.sh`` on the signed netlist shifts 64 or 65 bits through every chain and passed its 53 checks in
 the release run.
 
