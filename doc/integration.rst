@@ -6,8 +6,10 @@ Malchin-KCT integration notes
 rate. Eight ``fakeram_256x64`` SRAMs hold the tap states and stand in one row along the north edge. The ports,
 the registers and the behaviour at them are given in the interface manual.
 
-The figures below are those of the release run of release 1.2 (``runs/hold_margin.rst``), and the report that
-each comes from is named with it.
+The figures below are those of the frozen-outline run of release 1.3 (``runs/frozen_outline.rst``), whose
+database is the signed layout of release 1.3, and the report that each comes from is named with it. The flat
+timing and the hold of the ``clk`` to ``reg_clk`` crossings were not measured again on that database, and their
+figures are marked as those of the release 1.2 run (``runs/hold_margin.rst``).
 
 Views
 -----
@@ -73,7 +75,7 @@ The file is written by tracing the final netlist from each ``scan_in`` and stops
 list that the stitching step wrote. Lines that start with ``#`` are comments. The header lines are
 ``design malchin_kct``, ``scan_enable scan_en high`` and ``chains 8``. Each chain opens with a line such as::
 
-    chain 0 scan_in[0] scan_out[0] length 894 lockups 1 scan_out_parity 0 output_gate scan_out_gate_0
+    chain 0 scan_in[0] scan_out[0] length 910 lockups 1 scan_out_parity 0 output_gate scan_out_gate_0
 
 and is followed by one line for each element in shift order from ``scan_in``, and by ``end 0``. An element line
 reads ``KIND BIT CLOCK PARITY INSTANCE``. ``KIND`` is ``flop`` or ``lockup``, ``BIT`` is the flop's shift position
@@ -89,7 +91,7 @@ The base layers hold 40 clusters of spare cells over the standard-cell rows, so 
 be made in the metal layers alone. The spare list is the input of such a change. It has a comment line and a
 header line, then one line for each cell, as in::
 
-    spare_0_0_SDFHx1_0,SDFHx1_ASAP7_75t_L,11.394,10.260,R0,reg_clk
+    spare_0_0_SDFHx1_0,SDFHx1_ASAP7_75t_L,11.394,10.260,R0,clk
 
 The columns are the instance, the master, the placement origin in um, the orientation, and for a flop the clock port
 whose tree clocks it (``clk`` or ``reg_clk``, ``-`` for a gate). A cluster is named ``spare_COLUMN_ROW`` from the
@@ -138,7 +140,7 @@ has no pins, because the SRAM row stands there, and the west and east pins stop 
      - x from 2.05 to 166.64 um, 1.30 um apart, first pin at the west end
 
 The pin counts and spacings are those of the floorplan run record. The direction of the order was read from the
-final database of the second pass, where ``clk`` is the westmost south pin (M5, x = 2.700 um) and ``reg_clk`` the
+abstract of the signed layout, where ``clk`` is the westmost south pin (M5, x = 2.700 um) and ``reg_clk`` the
 next (M7, x = 3.984 um).
 
 Clocks
@@ -168,7 +170,8 @@ Inside the block, delay stages behind the ``reg_clk`` pin set the ``reg_clk`` re
 ``clk`` latency of the registers that cross between the two clocks, at the fast corner. The ``reg_clk`` to ``clk``
 crossings, which take the configuration into ``u_cfg_active``, far outnumber the others, so ``reg_clk`` is kept late
 rather than early. The macros are clocked ahead of their access registers, which is why the least ``clk``
-insertion is that of the macros.
+insertion is that of the macros. The spare flops are counted with the registers, and the latest ``clk`` register
+is a spare flop (``spare_2_4_SDFHx1_1``).
 
 .. list-table::
    :header-rows: 1
@@ -178,28 +181,28 @@ insertion is that of the macros.
      - FF
      - Source
    * - ``clk`` register insertion, least to most
-     - 289.3 to 351.7
-     - 173.1 to 213.4
+     - 192.6 to 370.9
+     - 116.9 to 222.8
      - clock report on the signed database, extracted (``scripts/clock_report.tcl``)
    * - ``reg_clk`` register insertion
-     - 330.1 to 350.7
-     - 192.7 to 205.2
+     - 292.8 to 351.4
+     - 171.0 to 206.4
      - as above
    * - macro lead over the access registers
-     - 80 to 164
-     - 47 to 82
+     - 79 to 191
+     - 33 to 94
      - as above
    * - crossing registers, ``clk`` mean minus ``reg_clk`` mean
-     - -20.2
-     - -5.9
+     - -32.2
+     - -13.6
      - as above
    * - mean ``clk`` arrival at the port registers
-     - 294.6
-     - 178.0
-     - whole sign-off of the release run, clocks check
+     - 289.8
+     - 174.5
+     - whole sign-off, clocks check
    * - mean ``reg_clk`` arrival at the port registers
-     - 317.3
-     - 185.4
+     - 317.2
+     - 185.5
      - as above
 
 Port timing
@@ -268,7 +271,8 @@ Liberty arcs against the block's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_views.sh`` times the signed netlist with its SPEF under the mode's own constraints and compares a
-few arcs with the Liberty views. The figures are those of the release run (``build/views/arc_check.txt``), in ps.
+few arcs with the Liberty views. The figures are from its arc check on the signed views
+(``build/views/arc_check.txt``), in ps.
 "Block" is the netlist without derates, as the model holds it, and "derated" adds the 5% derates.
 
 .. list-table::
@@ -282,59 +286,68 @@ few arcs with the Liberty views. The figures are those of the release run (``bui
      - FF block
      - FF derated
    * - ``est_ready``, setup to ``clk``
-     - 125.60
-     - 125.60
-     - 157.65
-     - 41.74
-     - 41.74
-     - 59.73
+     - 58.92
+     - 58.92
+     - 88.96
+     - 5.98
+     - 5.98
+     - 21.43
    * - ``est_ready``, hold to ``clk``
-     - 134.44
-     - 134.44
-     - 154.64
-     - 97.26
-     - 97.26
-     - 109.42
+     - 189.16
+     - 189.16
+     - 209.20
+     - 124.64
+     - 124.64
+     - 136.54
    * - ``axi_wdata[0]``, setup to ``reg_clk``
-     - -168.90
-     - -168.90
-     - -146.88
-     - -116.17
-     - -116.17
-     - -104.06
+     - -164.65
+     - -164.65
+     - -142.84
+     - -113.19
+     - -113.19
+     - -101.23
    * - ``scan_in[2]``, hold to ``clk``
-     - 117.98
-     - 117.98
-     - 144.26
-     - 92.04
-     - 92.04
-     - 106.80
+     - 134.18
+     - 134.18
+     - 159.44
+     - 99.09
+     - 99.09
+     - 112.94
    * - ``est_valid``, ``clk`` to output, max
-     - 491.58
-     - 493.40
-     - 518.07
-     - 278.44
-     - 279.85
-     - 293.84
+     - 475.54
+     - 479.92
+     - 503.92
+     - 271.77
+     - 277.77
+     - 291.66
    * - ``est_valid``, ``clk`` to output, min
-     - 483.16
-     - 467.15
-     - 443.79
-     - 276.98
-     - 269.73
-     - 256.24
+     - 465.68
+     - 451.93
+     - 429.33
+     - 270.89
+     - 267.96
+     - 254.56
    * - ``axi_rdata[0]``, ``reg_clk`` to output, max
-     - 541.50
-     - 542.17
-     - 569.27
-     - 293.32
-     - 293.93
-     - 308.63
+     - 479.93
+     - 480.51
+     - 504.53
+     - 266.33
+     - 266.85
+     - 280.19
+   * - ``axi_rdata[0]``, ``reg_clk`` to output, min
+     - 471.97
+     - 452.75
+     - 430.12
+     - 266.12
+     - 257.29
+     - 244.43
 
 The input arcs equal the block's own timing. The model keeps one clock-to-output arc for each edge, from the
-longest path, so its minimum clock to output is optimistic by up to 19.8 ps at SS and 9.4 ps at FF
-(``rpt_innov[0]``), and a chip that checks hold at these outputs must allow for that. The model's arcs are nominal,
-so the chip's own derates must be applied to the block.
+longest path, so its minimum clock to output is optimistic by up to 19.2 ps at SS and 8.8 ps at FF
+(``axi_rdata[0]``), and a chip that checks hold at these outputs must allow for that. Its maximum clock to output
+also lies under the block's by up to 4.4 ps at SS and 6.0 ps at FF (``est_valid``), which a chip that checks setup
+at these outputs must allow for in the same way. The model's arcs are nominal, so the chip's own derates must be
+applied to the block.
 
 Hold margin and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,9 +361,11 @@ than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncer
 ``scripts/hold_margin.tcl`` prints how many registers it times in each mode and corner, and fails when any
 register has no clock arrival.
 
-The block was timed flat in a small top (``scripts/flat_hold.tcl``, ``runs/flat_hold.rst``), in which ``clk`` comes
-from a root port, ``reg_clk`` from a divide-by-two register on that root, and a register sits on every port. With
-the ``clk`` pin delayed so that both pins see one edge, the loss against the block alone is as follows.
+The release 1.2 block was timed flat in a small top (``scripts/flat_hold.tcl``, ``runs/flat_hold.rst``), in
+which ``clk`` comes from a root port, ``reg_clk`` from a divide-by-two register on that root, and a register sits on
+every port. With the ``clk`` pin delayed so that both pins see one edge, the loss against the block alone is as
+follows. This measurement and the figures of the next two paragraphs come from the release 1.2 run and were not
+repeated on the frozen-outline database.
 
 .. list-table:: Hold slack lost in flat timing with coincident pin edges, by the clocks of the worst path (ps)
    :header-rows: 1
@@ -379,7 +394,7 @@ the ``clk`` pin delayed so that both pins see one edge, the loss against the blo
 Across the two clocks the only common point is the root, so the 5% derate on the top's clock paths that the two
 clocks do not share is lost (5.3 ps at FF, 11.5 ps at SS). The rest comes from the edges at the pins: alone, the
 constraints drive both pins with one ``BUFx4_ASAP7_75t_L``, and the ``clk`` pin's heavier net puts its edge 7.5 ps
-later at FF. In the release run's database no endpoint inside the block falls under 6 ps in that top at any
+later at FF. In the release 1.2 database no endpoint inside the block falls under 6 ps in that top at any
 corner (worst +8.5 ps at FF).
 
 The chip must bring the two pins' edges together. With ``clk`` taken straight from the root and ``reg_clk`` from the
@@ -469,17 +484,17 @@ delays, so glitch power is left out.
      - Value
      - Source
    * - total power, workload at TT
-     - 46.2 mW
-     - whole sign-off of the release run
+     - 46.6 mW
+     - whole sign-off, power check
    * - of which the eight SRAMs
      - 34.0 mW
-     - whole sign-off of the release run, power check
+     - as above
    * - workload length and energy
-     - 30,778.7 ns, 1,421 nJ
+     - 30,778.7 ns, 1,433 nJ
      - as above
    * - static drop, ``VDD``
-     - 1.64% (11.5 mV)
-     - whole sign-off of the release run, ir check
+     - 1.64% (11.5 mV at the bank 2 SRAM)
+     - whole sign-off, ir check
    * - static drop, ``VSS``
      - 2.90% (20.3 mV at the bank 7 SRAM)
      - as above
@@ -528,7 +543,7 @@ These are the chain definitions of the signed database (7,273 flops). In the shi
 slack of +13.2 ps at SS, on ``scan_en`` to ``scan_out`` through the scan enable's buffer chain, and the same hold
 slack as in the functional mode (frozen-outline run). The shift simulation of
 ``tests/scan/run.sh`` on the signed netlist shifts 64 or 65 bits through every chain and passed its 53 checks in
-the release run.
+the frozen-outline run.
 
 Estimates from the SRAM model
 -----------------------------
@@ -546,7 +561,7 @@ following figures rest on this model and are estimates.
      - Part that rests on the SRAM model
    * - slack at SS and FF of the paths into and out of the SRAMs, and the macro clock lead
      - the SRAM's clock to output, setup and hold
-   * - power, 46.2 mW
+   * - power, 46.6 mW
      - the 34.0 mW of the eight SRAMs, 4.25 mW each, of which 2.78 mW comes from the typical view and 1.475 mW is
        added
    * - static drop on both rails
