@@ -907,10 +907,11 @@ loading a routed database sets none. Its route lowered the repaired endpoints' s
      - rounds of setup sizing, each judged on the extraction in a session of its own (``runs/eco.rst``, "Sizes
        judged on the extraction"); the candidate's second ECO, judged on estimates, signed at -16.1 ps
    * - ``ECO_SCAN_ENABLE_STAGES``
-     - 8
-     - stages before each ``scan_out`` port made SLVT after the ECO, because no stage times the setup of
-       ``scan_en`` and its tree comes out as a chain; 8 took the shift mode's ``scan_en`` to ``scan_out`` path from
-       -18.2 to +167.5 ps at SS in the release 1.3 run (``runs/release13.rst``)
+     - 24
+     - at most this many stages before each ``scan_out`` port, up to the port's input buffer, made SLVT after the
+       ECO, because no stage times the setup of ``scan_en`` and its tree comes out as a chain; the frozen-outline run's chain had 22
+       stages, of which the last 8 alone left the shift mode's ``scan_en`` to ``scan_out`` path at -314.1 ps at SS
+       and the whole chain gave +13.2 ps (``runs/frozen_outline.rst``)
    * - ``ECO_CLK_TO_REG_CLK_HOLD_MARGIN``
      - 30 ps
      - the largest flat loss of the ``clk`` to ``reg_clk`` crossings (SS), added to their hold uncertainty in the

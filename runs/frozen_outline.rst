@@ -66,7 +66,8 @@ Record
 ------
 
 ``signoff run --record`` at 831fa4d gave SIGNOFF PASS, 30 checks passed (antenna, levels, faults and record not
-applicable). The project's own checks of ``make signoff`` were run one by one on the same database, and each passed:
+applicable). ``signoff run --release`` at c90a96a, which commits the record, gave SIGNOFF PASS, 31 checks passed,
+with the record equal in 18 of 18 figures. The project's own checks of ``make signoff`` were run one by one on the same database, and each passed:
 hold margin (0 endpoints under 6 ps at SS, TT and FF in both modes, 7,286 of 7,286 registers timed), the 640 spare
 cells unchanged since the detailed route, elaboration, the 28-tap run, the four-state check, the scan shift
 simulation (53 of 53), the views (7 of 7), the Vt share, the utilization with the outline and the floorplan.

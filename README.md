@@ -8,7 +8,7 @@ tap's state, covariance and Doppler class.
 
 ![Routed layout](runs/route.png)
 
-The layout of the release 1.3 run, which is not signed (below): the eight SRAMs in four mirrored pairs along the
+The layout of the frozen-outline run of release 1.3 (below): the eight SRAMs in four mirrored pairs along the
 north edge, the M8 and M9 supply straps across the die.
 
 ## Releases
@@ -20,9 +20,10 @@ A clone of the landed branch carries no tags, so each release is named by its co
 | 1.0 | f99fb75 | `v1.0` | first signed layout, scan chains as stitched | the clean run with `signoff run --release` at f99fb75; later `make signoff` from a fresh clone of 5effdb0, SIGNOFF PASS (`runs/closure.rst`) |
 | 1.1 | 383f74b | `v1.1` | scan chains re-ordered by clock leaf, half the hold buffers | the re-order run (fresh clone of 8bf0ed6) with `--release` at 383f74b; the rebuild run from a fresh clone of d473245, SIGNOFF PASS (`runs/scan_reorder.rst`) |
 | 1.2 | cd87f05 | `v1.2` | hold margin for flat timing: the ECO keeps `reg_clk` at or after `clk` at FF, repairs hold to 10 ps and allows 30 ps more on the `clk` to `reg_clk` crossings | the release run, `make signoff` from a fresh clone of 6fe644a, SIGNOFF PASS, with `--release` at cd87f05 (`runs/hold_margin.rst`) |
+| 1.3 | c90a96a | `v1.3` | spare cells in the base layers; observations bound to their pass, so that stale ones are dropped; the flow takes the frozen outline | the frozen-outline run (fresh clone of 08240b9, scan enable stage of 46819c4), `signoff run --record` at 831fa4d and `--release` at c90a96a, both SIGNOFF PASS (`runs/frozen_outline.rst`) |
 
-Release 1.3 adds spare cells to the base layers and is not yet released. Its plan is in the implementation plan
-(Floorplan, Spare cells), its trials and candidate run in `runs/spares.rst`, and its status below.
+Release 1.3 adds spare cells to the base layers. Its plan is in the implementation plan (Floorplan, Spare cells),
+its trials and candidate run in `runs/spares.rst`, and its results below.
 
 A release is built again by `make signoff` on a clone at its commit. A whole run has taken from 2 h 24 min to
 5 h 31 min on 8 threads, depending on the machine.
@@ -94,32 +95,33 @@ that an IFFT holds through a core reset are no longer taken as current or later 
 Resynchronization). The flow takes the plan's outline instead of sizing the core from the synthesized area. The ECO applies the flow's don't-use list. The shift mode leaves
 `scan_en` free, so that its paths are timed and every clock gate passes the clock, and the hold-margin script fails
 on a register without a clock arrival. Each scan chain starts on the logic leaf nearest its segment's mean arrival,
-and the ECO stage ends by making the last eight stages of the scan enable before each `scan_out` port SLVT.
+and the ECO stage ends by making the scan enable's buffer chain before the `scan_out` ports SLVT, up to the port's
+input buffer.
 
-Status: not released. The release 1.3 run (`runs/release13.rst`) is `make eco` from a fresh clone of 31e9d61 with
-an empty `build` on 8 threads, with the scan enable stage of a1f641f run after it and the views, the record and
-the project's own checks at 7346d54 (no file that the flow reads before the views changed between). `signoff run
---record` on its database gave SIGNOFF OPEN: 28 checks passed, and two items stand in `signoff/pending`. The `VDD`
-drop reaches 6.77% against 3%, and the die 23,043 um2 against 22,894 um2. Both come from the outline, which the
-flow sizes from the synthesized area and which grew with the scheduler's new logic, so that the top row's `VDD`
-rail under the macro band kept vias only at its ends. Fixing the die and core to the plan's outline needs a new
-layout, which has not been run. Every own check passed on that database. The views in the tree and
-`runs/signoff.csv` come from this run. `--release` has not been run.
+Status: released at c90a96a. The frozen-outline run (`runs/frozen_outline.rst`) is `make eco` from a fresh clone
+of 08240b9 with an empty `build` on 8 threads, with the scan enable stage of 46819c4 applied to its ECO database by
+`make eco-finish`, and the views and record at 831fa4d (no file that the flow reads before the ECO changed
+between). `signoff run --record` at 831fa4d gave SIGNOFF PASS with 30 checks passed, and `signoff run --release`
+at c90a96a, the record commit, gave SIGNOFF PASS with 31 checks passed and the record equal (18 of 18). Every own
+check of `make signoff` passed on that database, each run on its own, and `make signoff` as one command has not
+been run on this release. The views in the tree and `runs/signoff.csv` come from this run. The first release 1.3
+run (`runs/release13.rst`) signed open, with a `VDD` drop of 6.77% and a die of 23,043 um2 from an outline that
+followed the synthesized area.
 
-| Target | Limit | Release 1.3 run |
+| Target | Limit | Frozen-outline run |
 |---|---|---|
-| Core clock at SS | no negative slack | setup +13.4 ps at SS, +217.8 ps TT, +293.4 ps FF |
-| Hold, both modes | no negative slack | +18.8 ps SS, +15.8 ps TT, +7.9 ps FF |
-| Hold margin for flat timing | no endpoint under 6 ps at SS, TT or FF in either mode | 0 at each, with 7,262 of 7,262 registers timed |
-| Shift mode, `scan_en` to `scan_out` | no negative slack | +167.5 ps at SS |
-| Clock pin slew at TT | at most 60 ps | 49.3 ps |
-| Registers on port paths | within 30 ps of the mean arrival | 18.3 ps (`clk`), 16.3 ps (`reg_clk`) at SS |
-| Static IR drop | 3% per rail | VDD 6.77% (pending), VSS 2.94% |
-| Die area | at most 22,894 um2 | 23,043 um2 (pending) |
+| Core clock at SS | no negative slack | setup +11.0 ps at SS, +239.3 ps TT, +300.2 ps FF |
+| Hold, both modes | no negative slack | +11.7 ps SS, +15.4 ps TT, +7.9 ps FF |
+| Hold margin for flat timing | no endpoint under 6 ps at SS, TT or FF in either mode | 0 at each, with 7,286 of 7,286 registers timed |
+| Shift mode, `scan_en` to `scan_out` | no negative slack | +13.2 ps at SS |
+| Clock pin slew, registers on port paths | at most 60 ps at TT; within 30 ps of the mean arrival | met (clocks check); figures not read out |
+| Static IR drop | 3% per rail | VDD 1.64%, VSS 2.90% |
+| Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um, aspect 1.24 |
 | Power, workload | none set | 46.6 mW |
 | Latency, rate | at most 24 cycles, 1.0 cycle a tap | 18 cycles, 2,048 cycles for 2,048 taps |
-| Vt mix | SLVT at most 35% | 10.9% |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.1% of lines, 98.4% of branches |
+| Size | about 50,000 instances | 45,092 cells at synthesis, 50,086 standard cells placed and 8 SRAMs |
+| Vt mix | SLVT at most 35% | 9.5% |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 99.1% of lines, 98.4% of branches |
 
 ## RTL freeze
 
@@ -174,7 +176,8 @@ The whole flow and sign-off, from a clean checkout to the GDS:
 It runs every stage (`synth floorplan place cts grt route`), the ECO stage on the routed database (`make eco`:
 extraction in a session of its own, the `reg_clk` balance, sizing and hold repair on extracted parasitics with the
 flow's don't-use list, a detailed route of every net within its kept guides, and the SLVT stages of the scan
-enable before each `scan_out` port), fill and the final report in the flow variant `eco`, whose
+enable before each `scan_out` port, which `make eco-finish` runs again with fill and the final report on an ECO
+database), fill and the final report in the flow variant `eco`, whose
 final database is the signed one. It then writes the hand-off views (`make views`: LEF, Liberty at SS and FF, an
 SDC for each mode and corner, the chain definitions, netlist, SPEF and GDS in `build/views`, each timed view from
 a session of one corner) and reads them back (`scripts/check_views.sh`), runs `signoff run
