@@ -90,8 +90,8 @@ stand on it at x = 29.9 um, so the drop there reaches 47.4 mV (6.77%). ``VSS`` r
 macro. ``scripts/check_utilization.py`` and the floorplan check passed, because neither compares the die with the
 plan's outline.
 
-Both misses stand in ``signoff/pending``. The fix, a die and core fixed to the plan's outline in the flow, needs a
-new layout from the floorplan and has not been run.
+Both misses stood in ``signoff/pending``. The fix, a die and core fixed to the plan's outline in the flow, was laid
+out in a new run from synthesis, the frozen-outline run (``runs/frozen_outline.rst``), which met both.
 
 Record
 ------
