@@ -395,11 +395,13 @@ Across the two clocks the only common point is the root, so the 5% derate on the
 clocks do not share is lost (5.3 ps at FF, 11.5 ps at SS). The rest comes from the edges at the pins: alone, the
 constraints drive both pins with one ``BUFx4_ASAP7_75t_L``, and the ``clk`` pin's heavier net puts its edge 7.5 ps
 later at FF. In the release 1.2 database no endpoint inside the block falls under 6 ps in that top at any
-corner (worst +8.5 ps at FF).
+corner (worst +8.5 ps at FF). In the frozen-outline run's database none does at FF or SS (worst +7.9 ps at FF),
+with the same losses of the crossings at those corners within 0.1 ps, and TT was not run.
 
 The chip must bring the two pins' edges together. With ``clk`` taken straight from the root and ``reg_clk`` from the
 divider's output, the divider's clock to output (42 ps at FF, 88 ps at SS) is not common to the two clocks, and
-the ``clk`` to ``reg_clk`` crossings miss hold by up to 11.6 ps at FF in that top. The outputs' hold at the chip's
+the ``clk`` to ``reg_clk`` crossings miss hold by up to 11.6 ps at FF in that top (11.1 ps in the frozen-outline
+run's database). The outputs' hold at the chip's
 own registers is the chip's to close, since the constraints give every output a minimum output delay of 0.
 
 Resets

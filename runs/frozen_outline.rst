@@ -116,7 +116,10 @@ Not run or not checked
 ----------------------
 
 - ``make signoff`` as one command, and a fresh ``make eco`` at 46819c4: the steps were run as described above.
-- ``scripts/flat_hold.tcl`` on this database.
+- ``scripts/flat_hold.tcl`` ran on this database at FF and SS only, after the release. With the two clock pins'
+  edges coinciding, no endpoint inside the block falls under 6 ps (worst +7.9 ps at FF, +11.6 ps at SS), and the
+  ``clk`` to ``reg_clk`` crossings lose 11.9 ps at FF and 29.2 ps at SS, as in release 1.2. With ``reg_clk`` from
+  the divider's output they miss hold by up to 11.1 ps at FF. TT was not run.
 - The clock pin slew and the spread of the port registers' clock arrivals were judged by the clocks check, which
   passed, but their figures were not read out for this record.
 - The rise of the SLVT share from 5.2% (release 1.2) to 9.5% has not been traced to a stage.
