@@ -71,14 +71,15 @@ module obs_in
     in_pilot <= obs_pilot;
   end
 
-  // the symbol at the port is seen at every edge, also while the observation waits there
+  // the symbol at the port is seen at every edge, also while the observation waits there. A transfer that a core
+  // reset discards does not end the offer: the observation offered again after it is the same one.
   logic       stall_seen;
   logic [3:0] port_symbol;
 
   always_ff @(posedge clk) begin
     valid_seen <= obs_valid;
     ready_seen <= obs_ready;
-    stall_seen <= valid_seen && !ready_seen;
+    stall_seen <= valid_seen && (!ready_seen || core_reset);
     port_symbol <= obs_symbol;
   end
 
