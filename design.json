@@ -59,7 +59,7 @@
       "+test=errors",
       "+test=extremes",
       "+test=class,reg_reset",
-      "+test=core_reset,held_repeat,reset_pattern,stream_stops,stream_race",
+      "+test=core_reset,reset_edge,held_repeat,reset_pattern,stream_stops,stream_race",
       "+test=held_reset,late_duplicate,first_stream,reordered_tail,reordered_tail_next,late_stream,repeat_copies",
       "+test=axi",
       "+test=symbols",

@@ -100,10 +100,10 @@ Second review
        stale. A bound one becomes stale when its pass ends, and one offered through a core reset is stale. A stale
        observation is dropped at the next pilot slot, together with the observations that continue its stream, and
        one bound to another pass ends the wait and stays for its own pass (plan, Resynchronization).
-     - ``core_reset``, ``held_reset``, ``held_repeat`` and ``reset_pattern`` (observations held through the reset),
-       ``late_duplicate``, ``repeat_copies``, ``reordered_tail`` and ``late_stream`` (a repeat, a reordered tail and
-       a late stream before pilot gaps of 9 and 14 symbols), ``stream_stops``, ``stream_race``, ``first_stream``,
-       ``axi``, ``errors``
+     - ``core_reset``, ``held_reset``, ``reset_edge``, ``held_repeat`` and ``reset_pattern`` (observations held
+       through the reset), ``late_duplicate``, ``repeat_copies``, ``reordered_tail`` and ``late_stream`` (a repeat,
+       a reordered tail and a late stream before pilot gaps of 9 and 14 symbols), ``stream_stops``, ``stream_race``,
+       ``first_stream``, ``axi``, ``errors``
    * - 12
      - A gap pattern in the input put read and write-back in one bank every other cycle, and the conflict bubbles
        recreated the pattern, so the pass ran at half rate.

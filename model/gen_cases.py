@@ -215,8 +215,12 @@ class Stimulus:
         self.listed = 0
         return self.symbol
 
-    def core_reset(self, estimates):
-        self.add("core_reset", estimates)
+    # rst_n low at `edges` clk edges; by default six, and the bench then needs no transfer at the first low edge
+    def core_reset(self, estimates, edges=None):
+        if edges is None:
+            self.add("core_reset", estimates)
+        else:
+            self.add("core_reset", estimates, edges)
         self.symbol = model.RESET_SYMBOL
         self.listed = None
 
@@ -722,6 +726,34 @@ def reset_pattern():
     return stim.ops
 
 
+# A core reset of one edge at which an observation transfers: the observation offered again and the rest of its
+# stream are dropped at the first pilot pass, and the new stream is taken whole, first with carrier 0 on every
+# symbol, then with all four carriers on symbol 0 and a new configuration in which carrier 3 alone pilots on it
+def reset_edge():
+    case = StaleCase(0x3FFF, 89)
+    stim = case.stim
+    symbol, observations = case.next_pass(strb_slot=True)
+    stim.observe(observations[:101] + offered(observations[101:], model.HELD))
+    stim.core_reset(101, edges=1)
+    stim.commit()
+    stim.observe(case.next_pass(strb_slot=True)[1])
+
+    pilot_registers = {model.pilots(c) for c in range(model.CARRIERS)}
+    for pilots, cut in (([0x0001] * model.CARRIERS, 9 * TAPS + 12), ([0x0000, 0x0000, 0x0000, 0x0001], None)):
+        case.cfg = dict(case.cfg, pilots=pilots)
+        stim.extend(config_writes(case.cfg, only=pilot_registers))
+        stim.commit()
+        symbol, observations = case.next_pass(strb_slot=True)
+        if cut is None:
+            stim.observe(observations)
+        else:
+            stim.observe(observations[:cut] + offered(observations[cut:], model.HELD))
+            stim.core_reset(cut, edges=1)
+    stim.counts()
+    stim.end()
+    return stim.ops
+
+
 # symbol 2's stream stops after its first observation and a starved strobe 3 ends the wait. The next slot's stream
 # of symbol 2 comes whole one symbol early and waits at the port through pass 1, the slot after on time.
 def stream_stops():
@@ -905,7 +937,7 @@ def encode(op, read):
     elif kind in ("burst", "commit_held"):
         word |= op[2] << 8 | op[1]
     elif kind == "core_reset":
-        word |= op[1]
+        word |= (op[2] if len(op) > 2 else 0) << 16 | op[1]
     elif kind == "reg_reset_cancel":
         word |= op[3] << 16 | op[1] << 8 | op[2]
     elif kind == "end":
@@ -952,6 +984,7 @@ CASE_LIST = [
     ("core_reset", core_reset, TAPS),
     ("reg_reset", reg_reset, TAPS),
     ("held_reset", held_reset, TAPS),
+    ("reset_edge", reset_edge, TAPS),
     ("late_duplicate", late_duplicate, TAPS),
     ("first_stream", first_stream, TAPS),
     ("reordered_tail", reordered_tail, TAPS),

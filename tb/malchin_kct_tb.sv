@@ -1091,9 +1091,12 @@ module malchin_kct_tb;
     end
   endtask
 
-  task automatic core_reset_pulse(input int pass, input int count);
+  // rst_n is low at `edges` clk edges. Where the stimulus gives the number of edges, an observation must transfer at
+  // the first low edge, so that the case holds a transfer that the reset discards.
+  task automatic core_reset_pulse(input int pass, input int count, input int edges);
     int waited;
     int first_held;
+    int offers_before;
     hold_pass = pass;
     hold_count = count;
     void_window = 1'b1;
@@ -1125,18 +1128,22 @@ module malchin_kct_tb;
     release_limit = queue_length;
     @(posedge clk);
     settle();
+    offers_before = reset_edge_offers;
     rst_n = 1'b0;
-    repeat (6) @(posedge clk);
-    void_pass = pass;
-    void_request++;
-    while ((estimate_void_done != void_request || report_void_done != void_request) && !finishing) begin
-      @(posedge clk);
-    end
+    repeat (edges == 0 ? 6 : edges) @(posedge clk);
     settle();
     if (queue_head < queue_length && !obs_valid) begin
       fail($sformatf("held observation %0d is not offered at the end of the core reset", queue_head));
     end
     rst_n = 1'b1;
+    if (edges != 0 && reset_edge_offers == offers_before) begin
+      fail("no observation was transferred at the edge where rst_n was first sampled low");
+    end
+    void_pass = pass;
+    void_request++;
+    while ((estimate_void_done != void_request || report_void_done != void_request) && !finishing) begin
+      @(posedge clk);
+    end
     hold_armed = 1'b0;
     @(posedge clk);
     void_window = 1'b0;
@@ -1327,7 +1334,7 @@ module malchin_kct_tb;
           if (pass < 0) begin
             fail("CORE_RESET before any pass");
           end else begin
-            core_reset_pulse(pass, int'(word[15:0]));
+            core_reset_pulse(pass, int'(word[15:0]), int'(word[23:16]));
           end
         end
 
@@ -1958,7 +1965,7 @@ module malchin_kct_tb;
            || name == "late_duplicate" || name == "first_stream" || name == "reordered_tail"
            || name == "reordered_tail_next" || name == "late_stream" || name == "held_repeat"
            || name == "repeat_copies" || name == "reset_pattern" || name == "stream_stops"
-           || name == "stream_race";
+           || name == "stream_race" || name == "reset_edge";
   endfunction
 
   // main sequence
