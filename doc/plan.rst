@@ -347,13 +347,13 @@ Resynchronization
 Each slot of a pilot link is matched against the observation at the head of the skid buffer. The observation's tag
 is its slot ``obs_link * TAPS + obs_tap``, and its symbol number is ``o``.
 
-The symbol number repeats every 14 symbols, and a pilot gap of 8 symbols or more lets an observation wait that long
-at the IFFT, so ``o`` alone cannot tell an old observation from a current or later one. Each observation is
-therefore bound to a pass while it is offered. A symbol number is done from a core reset, and from the end of its
-pass, until a strobe that sets it is held or starts a pass. A strobe that is dropped as an overrun, or that comes
-while the core is unconfigured, leaves its number done, and the reserved numbers 14 and 15 are always done. From the
-edge at which an observation is first offered, and at every edge while it waits at the port or in the skid buffer,
-it is judged as follows until it is bound or stale, with ``c`` the symbol counter.
+The symbol number repeats every 14 symbols, and a pilot gap of 8 symbols or more lets an observation wait that long at
+the IFFT, so ``o`` alone cannot tell an old observation from a current or later one. Each observation is therefore bound
+to a pass while it is offered. A symbol number is done from a core reset, and from the end of its pass, until a strobe
+that sets it is held or starts a pass. A strobe that is dropped as an overrun, or that comes while the core is
+unconfigured, leaves its number done, and the reserved numbers 14 and 15 are always done and never wait. From the edge
+at which an observation is first offered, and at every edge while it waits at the port or in the skid buffer, it is
+judged as follows until it is bound or stale, with ``c`` the symbol counter.
 
 .. list-table::
    :header-rows: 1
@@ -367,12 +367,13 @@ it is judged as follows until it is bound or stale, with ``c`` the symbol counte
    * - ``o`` done, otherwise
      - stale
 
-A bound observation becomes stale when its pass ends, and one that is offered while the core is in reset is stale.
-A stale observation that is dropped opens a stale stream with its symbol and tag. An observation of that symbol with
-a tag at or after the stream's last tag continues it, so it is dropped and its tag becomes the stream's last. Any
-other observation judged at a pilot slot closes the stream, as do a configuration copy and a core reset. The rest of
-a stream whose pass has ended, its repeats and the rest of a stream held through a core reset are therefore dropped
-one after another until the next stream comes.
+A bound observation becomes stale when its pass ends, and one that is offered while the core is in reset is stale, which
+includes one that transfers at the edge at which ``rst_n`` is first sampled low: the reset discards that transfer, and
+the observation offered again after it is the same offer. A stale observation that is dropped opens a stale stream with
+its symbol and tag. An observation of that symbol with a tag at or after the stream's last tag continues it, so it is
+dropped and its tag becomes the stream's last. Any other observation judged at a pilot slot closes the stream, as do a
+configuration copy and a core reset. The rest of a stream whose pass has ended, its repeats and the rest of a stream
+held through a core reset are therefore dropped one after another until the next stream comes.
 
 .. list-table::
    :header-rows: 1
@@ -410,9 +411,9 @@ the head is matched only at pilot slots, so it stays through a predict-only stre
 observations from up to six strobes before that symbol's own strobe. An observation of a reserved symbol number is
 dropped at the next pilot slot.
 
-One missing, duplicated or reordered observation therefore costs one slot, and an observation that never comes costs
-at most the rest of its pass. Observations of an ended pass, whether late, repeated or held through a core reset,
-are dropped at the next pilot pass, so no pass runs on data of another symbol.
+One missing, duplicated or reordered observation therefore costs one slot, except as below, and an observation that
+never comes costs at most the rest of its pass. Observations of an ended pass, whether late, repeated or held through a
+core reset, are dropped at the next pilot pass, so no pass runs on data of another symbol.
 
 A new stream is taken for the rest of a stale stream when it follows a dropped stale observation of its own symbol
 and starts at or after that observation's tag, because the IFFT then offers the two back to back and nothing at the
