@@ -223,6 +223,40 @@ the stream that the design drops whole::
 The four cases before ``stream_race`` in the run pass on both mutants, so ``stream_race`` alone catches them. On the
 real RTL the run passes in 5.1 s. Sign-off's mutant 96 fails with the first line of source 1.
 
+One-edge core reset
+~~~~~~~~~~~~~~~~~~~
+
+The ``reset_edge`` case (4b032d1) holds two core resets with ``rst_n`` low at one ``clk`` edge, at which an
+observation transfers. The IFFT offers that observation again and holds the rest of its stream behind it. The first
+reset comes after 101 transfers of symbol 0 with carrier 0 piloting on every symbol, and a new stream of symbol 0
+follows the commit. The second comes after 300 transfers of symbol 0 with all four carriers piloting on it, and the
+commit after it makes carrier 3 alone pilot on symbol 0. The reference model drops the observation offered again with
+the rest of its stream in both, and takes each new stream whole: 101, 512, 300 and 512 updates in the four passes.
+The case is in the ``core_reset`` run. ``CORE_RESET`` now gives the number of low edges, and where it does, the bench
+fails unless an observation transfers at the first low edge.
+
+The bench was built with Verilator outside the repository for ``rtl/obs_in.sv`` before 30f2db8 and at 30f2db8. The
+case fails on the RTL before, where the observation offered again counted as a new offer after the reset::
+
+    BENCH FAIL estimate 101 of pass 1: got link 0 tap 0 pilot 0 i 00000 q 00000 var 06634, expected link 0 tap 0
+    pilot 1 i 00fb1 q 01572 var 003f0 (310 failed checks)
+
+With the second reset alone, in a case folder generated outside the repository, the RTL before takes the held
+observations from tag 1,536 on as updates of the new pass::
+
+    BENCH FAIL estimate 1836 of pass 1: got link 48 tap 0 pilot 1 i 3edfb q 02aed var 00e1f, expected link 48 tap 0
+    pilot 1 i 3ed1f q 007e8 var 00e1f (310 failed checks)
+
+Both pass at 30f2db8. The new check was seen to fail on a copy of the bench outside the repository that offers the
+held observations only after the reset::
+
+    check failed at cycle 1447: no observation was transferred at the edge where rst_n was first sampled low
+
+``signoff run signoff/malchin_kct.toml --only lock,design,bench,coverage,mutants -j 4 --out build/s12_function`` at
+7d0bae1 passed all five checks: the twelve runs (``rtl_simulation_s`` 19.7 s), coverage 902 of 910 lines and 250 of
+254 branches (the same four saturation arms of ``kf_update``), mutants 29 of 30 and 19 of 20. Mutant 21 (argued as
+23) was proved equivalent by the check, and 28 and 104 survive, argued as 30 and 102 below.
+
 Survivors that cannot change an output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
