@@ -76,12 +76,12 @@ sources.VSS = [
 ]
 
 # The ECO repairs timing on the routed database by sizing and buffering, and leaves the spare cells as placed.
-# Legalization moves 10 of the 13 cells that its sizing resizes, by up to 0.65 um.
+# Legalization moves 2 of the 3 cells that its sizing resizes, by up to 0.54 um.
 [frozen]
 start = "build/flow/results/asap7/malchin_kct/base/5_2_route_drt.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
-except = ["_42262_", "_42271_", "_50789_", "_50848_", "_50950_", "_50976_", "_51026_", "_51307_", "_51593_", "place4051"]
-reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the cells excepted were resized by its setup repair and moved by up to 0.65 um in its legalization"
+except = ["_50476_", "_50538_"]
+reason = "the ECO stage changes only sizes and buffers on the routed database and places its new cells in free sites; the cells excepted were resized by its setup repair and moved by up to 0.54 um in its legalization"
 
 # hand-off views, written by make views from the signed database
 [[rebuilt]]

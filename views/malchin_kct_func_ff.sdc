@@ -50,32 +50,32 @@ set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* ax
 set_load 10 $register_outputs
 # Every delay below counts from the clock at the block's own clock port. It is the budget moved by the mean arrival of
 # the clock at the flops, midway between early and late, which is added for an input and taken off for an output. At
-# FF the mean arrival is 174.5 ps for clk over 6423 flops and 185.6 ps for reg_clk over 850 flops.
+# FF the mean arrival is 172.2 ps for clk over 6422 flops and 184.3 ps for reg_clk over 851 flops.
 
 # on clk
-set_input_delay -clock clk -min 174.5 $observation_inputs
-set_input_delay -clock clk -max 584.5 $observation_inputs
-set_output_delay -clock clk -min -174.5 $observation_outputs
-set_output_delay -clock clk -max 235.5 $observation_outputs
+set_input_delay -clock clk -min 172.2 $observation_inputs
+set_input_delay -clock clk -max 582.2 $observation_inputs
+set_output_delay -clock clk -min -172.2 $observation_outputs
+set_output_delay -clock clk -max 237.8 $observation_outputs
 
-set_input_delay -clock clk -min 174.5 $strobe_inputs
-set_input_delay -clock clk -max 684.5 $strobe_inputs
+set_input_delay -clock clk -min 172.2 $strobe_inputs
+set_input_delay -clock clk -max 682.2 $strobe_inputs
 
-set_input_delay -clock clk -min 174.5 $estimate_inputs
-set_input_delay -clock clk -max 634.5 $estimate_inputs
-set_output_delay -clock clk -min -174.5 $estimate_outputs
-set_output_delay -clock clk -max 285.5 $estimate_outputs
+set_input_delay -clock clk -min 172.2 $estimate_inputs
+set_input_delay -clock clk -max 632.2 $estimate_inputs
+set_output_delay -clock clk -min -172.2 $estimate_outputs
+set_output_delay -clock clk -max 287.8 $estimate_outputs
 
-set_output_delay -clock clk -min -174.5 $report_outputs
-set_output_delay -clock clk -max 385.5 $report_outputs
+set_output_delay -clock clk -min -172.2 $report_outputs
+set_output_delay -clock clk -max 387.8 $report_outputs
 
-set_input_delay -clock clk -min 174.5 $scan_inputs
-set_input_delay -clock clk -max 684.5 $scan_inputs
-set_output_delay -clock clk -min -174.5 $scan_outputs
-set_output_delay -clock clk -max 335.5 $scan_outputs
+set_input_delay -clock clk -min 172.2 $scan_inputs
+set_input_delay -clock clk -max 682.2 $scan_inputs
+set_output_delay -clock clk -min -172.2 $scan_outputs
+set_output_delay -clock clk -max 337.8 $scan_outputs
 
 # on reg_clk
-set_input_delay -clock reg_clk -min 185.6 $register_inputs
-set_input_delay -clock reg_clk -max 1185.6 $register_inputs
-set_output_delay -clock reg_clk -min -185.6 $register_outputs
-set_output_delay -clock reg_clk -max 814.4 $register_outputs
+set_input_delay -clock reg_clk -min 184.3 $register_inputs
+set_input_delay -clock reg_clk -max 1184.3 $register_inputs
+set_output_delay -clock reg_clk -min -184.3 $register_outputs
+set_output_delay -clock reg_clk -max 815.7 $register_outputs

@@ -50,32 +50,32 @@ set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* ax
 set_load 10 $register_outputs
 # Every delay below counts from the clock at the block's own clock port. It is the budget moved by the mean arrival of
 # the clock at the flops, midway between early and late, which is added for an input and taken off for an output. At
-# SS the mean arrival is 289.8 ps for clk over 6423 flops and 317.2 ps for reg_clk over 850 flops.
+# SS the mean arrival is 284.7 ps for clk over 6422 flops and 314.7 ps for reg_clk over 851 flops.
 
 # on clk
-set_input_delay -clock clk -min 289.8 $observation_inputs
-set_input_delay -clock clk -max 699.8 $observation_inputs
-set_output_delay -clock clk -min -289.8 $observation_outputs
-set_output_delay -clock clk -max 120.2 $observation_outputs
+set_input_delay -clock clk -min 284.7 $observation_inputs
+set_input_delay -clock clk -max 694.7 $observation_inputs
+set_output_delay -clock clk -min -284.7 $observation_outputs
+set_output_delay -clock clk -max 125.3 $observation_outputs
 
-set_input_delay -clock clk -min 289.8 $strobe_inputs
-set_input_delay -clock clk -max 799.8 $strobe_inputs
+set_input_delay -clock clk -min 284.7 $strobe_inputs
+set_input_delay -clock clk -max 794.7 $strobe_inputs
 
-set_input_delay -clock clk -min 289.8 $estimate_inputs
-set_input_delay -clock clk -max 749.8 $estimate_inputs
-set_output_delay -clock clk -min -289.8 $estimate_outputs
-set_output_delay -clock clk -max 170.2 $estimate_outputs
+set_input_delay -clock clk -min 284.7 $estimate_inputs
+set_input_delay -clock clk -max 744.7 $estimate_inputs
+set_output_delay -clock clk -min -284.7 $estimate_outputs
+set_output_delay -clock clk -max 175.3 $estimate_outputs
 
-set_output_delay -clock clk -min -289.8 $report_outputs
-set_output_delay -clock clk -max 270.2 $report_outputs
+set_output_delay -clock clk -min -284.7 $report_outputs
+set_output_delay -clock clk -max 275.3 $report_outputs
 
-set_input_delay -clock clk -min 289.8 $scan_inputs
-set_input_delay -clock clk -max 799.8 $scan_inputs
-set_output_delay -clock clk -min -289.8 $scan_outputs
-set_output_delay -clock clk -max 220.2 $scan_outputs
+set_input_delay -clock clk -min 284.7 $scan_inputs
+set_input_delay -clock clk -max 794.7 $scan_inputs
+set_output_delay -clock clk -min -284.7 $scan_outputs
+set_output_delay -clock clk -max 225.3 $scan_outputs
 
 # on reg_clk
-set_input_delay -clock reg_clk -min 317.2 $register_inputs
-set_input_delay -clock reg_clk -max 1317.2 $register_inputs
-set_output_delay -clock reg_clk -min -317.2 $register_outputs
-set_output_delay -clock reg_clk -max 682.8 $register_outputs
+set_input_delay -clock reg_clk -min 314.7 $register_inputs
+set_input_delay -clock reg_clk -max 1314.7 $register_inputs
+set_output_delay -clock reg_clk -min -314.7 $register_outputs
+set_output_delay -clock reg_clk -max 685.3 $register_outputs

@@ -21,24 +21,24 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 # Every delay below counts from the clock at the block's own clock port. It is the budget moved by the mean arrival of
 # the clock at the flops, midway between early and late, which is added for an input and taken off for an output. At
-# FF the mean arrival is 174.5 ps for clk over 6423 flops and 185.6 ps for reg_clk over 850 flops.
+# FF the mean arrival is 172.2 ps for clk over 6422 flops and 184.3 ps for reg_clk over 851 flops.
 
 # on clk
 set core_inputs [get_ports {obs_valid obs_i* obs_q* obs_link* obs_tap* obs_symbol* obs_pilot strb_symbol
     strb_slot rst_n est_ready scan_en scan_in*}]
 set core_outputs [get_ports {obs_ready est_valid est_i* est_q* est_var* est_link* est_tap* est_pilot rpt_*
     scan_out*}]
-set_input_delay -clock clk -min 174.5 $core_inputs
-set_input_delay -clock clk -max 4174.5 $core_inputs
-set_output_delay -clock clk -min -174.5 $core_outputs
-set_output_delay -clock clk -max 3825.5 $core_outputs
+set_input_delay -clock clk -min 172.2 $core_inputs
+set_input_delay -clock clk -max 4172.2 $core_inputs
+set_output_delay -clock clk -min -172.2 $core_outputs
+set_output_delay -clock clk -max 3827.8 $core_outputs
 
 # on reg_clk
 set register_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready
     axi_arvalid axi_araddr* axi_rready reg_rst_n}]
 set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid
     axi_rdata* axi_rresp*}]
-set_input_delay -clock reg_clk -min 185.6 $register_inputs
-set_input_delay -clock reg_clk -max 4185.6 $register_inputs
-set_output_delay -clock reg_clk -min -185.6 $register_outputs
-set_output_delay -clock reg_clk -max 3814.4 $register_outputs
+set_input_delay -clock reg_clk -min 184.3 $register_inputs
+set_input_delay -clock reg_clk -max 4184.3 $register_inputs
+set_output_delay -clock reg_clk -min -184.3 $register_outputs
+set_output_delay -clock reg_clk -max 3815.7 $register_outputs

@@ -21,24 +21,24 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 # Every delay below counts from the clock at the block's own clock port. It is the budget moved by the mean arrival of
 # the clock at the flops, midway between early and late, which is added for an input and taken off for an output. At
-# SS the mean arrival is 289.8 ps for clk over 6423 flops and 317.2 ps for reg_clk over 850 flops.
+# SS the mean arrival is 284.7 ps for clk over 6422 flops and 314.7 ps for reg_clk over 851 flops.
 
 # on clk
 set core_inputs [get_ports {obs_valid obs_i* obs_q* obs_link* obs_tap* obs_symbol* obs_pilot strb_symbol
     strb_slot rst_n est_ready scan_en scan_in*}]
 set core_outputs [get_ports {obs_ready est_valid est_i* est_q* est_var* est_link* est_tap* est_pilot rpt_*
     scan_out*}]
-set_input_delay -clock clk -min 289.8 $core_inputs
-set_input_delay -clock clk -max 4289.8 $core_inputs
-set_output_delay -clock clk -min -289.8 $core_outputs
-set_output_delay -clock clk -max 3710.2 $core_outputs
+set_input_delay -clock clk -min 284.7 $core_inputs
+set_input_delay -clock clk -max 4284.7 $core_inputs
+set_output_delay -clock clk -min -284.7 $core_outputs
+set_output_delay -clock clk -max 3715.3 $core_outputs
 
 # on reg_clk
 set register_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready
     axi_arvalid axi_araddr* axi_rready reg_rst_n}]
 set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid
     axi_rdata* axi_rresp*}]
-set_input_delay -clock reg_clk -min 317.2 $register_inputs
-set_input_delay -clock reg_clk -max 4317.2 $register_inputs
-set_output_delay -clock reg_clk -min -317.2 $register_outputs
-set_output_delay -clock reg_clk -max 3682.8 $register_outputs
+set_input_delay -clock reg_clk -min 314.7 $register_inputs
+set_input_delay -clock reg_clk -max 4314.7 $register_inputs
+set_output_delay -clock reg_clk -min -314.7 $register_outputs
+set_output_delay -clock reg_clk -max 3685.3 $register_outputs
