@@ -6,10 +6,11 @@ Malchin-KCT integration notes
 rate. Eight ``fakeram_256x64`` SRAMs hold the tap states and stand in one row along the north edge. The ports,
 the registers and the behaviour at them are given in the interface manual.
 
-The figures below are those of the frozen-outline run of release 1.3 (``runs/frozen_outline.rst``), whose
-database is the signed layout of release 1.3, and the report that each comes from is named with it. The flat
-timing and the hold of the ``clk`` to ``reg_clk`` crossings were not measured again on that database, and their
-figures are marked as those of the release 1.2 run (``runs/hold_margin.rst``).
+The figures below are those of the release 1.4 run (``runs/release14.rst``), whose database is the signed layout
+of release 1.4, and the report that each comes from is named with it. A few figures were not measured again on that
+database, and each is marked with the run it comes from: the flat timing (release 1.2 run, ``runs/flat_hold.rst``,
+and frozen-outline run of release 1.3, ``runs/frozen_outline.rst``), the hold of the ``clk`` to ``reg_clk``
+crossings (release 1.2 run, ``runs/hold_margin.rst``) and the scan shift simulation (frozen-outline run).
 
 Views
 -----
@@ -170,8 +171,10 @@ Inside the block, delay stages behind the ``reg_clk`` pin set the ``reg_clk`` re
 ``clk`` latency of the registers that cross between the two clocks, at the fast corner. The ``reg_clk`` to ``clk``
 crossings, which take the configuration into ``u_cfg_active``, far outnumber the others, so ``reg_clk`` is kept late
 rather than early. The macros are clocked ahead of their access registers, which is why the least ``clk``
-insertion is that of the macros. The spare flops are counted with the registers, and the latest ``clk`` register
-is a spare flop (``spare_2_4_SDFHx1_1``).
+insertion is that of the macros (the bank 2 SRAM, 122.6 ps at SS). The spare flops are counted with the
+registers. At SS both ends of the ``clk`` register range are spare flops, ``spare_2_2_SDFHx1_0`` the earliest and
+``spare_1_4_SDFHx1_1`` the latest, and the earliest functional ``clk`` register is ``u_kf_predict.select_mag[2]``
+at 284.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -181,28 +184,28 @@ is a spare flop (``spare_2_4_SDFHx1_1``).
      - FF
      - Source
    * - ``clk`` register insertion, least to most
-     - 192.6 to 370.9
-     - 116.9 to 222.8
+     - 192.1 to 355.4
+     - 116.3 to 216.0
      - clock report on the signed database, extracted (``scripts/clock_report.tcl``)
    * - ``reg_clk`` register insertion
-     - 292.8 to 351.4
-     - 171.0 to 206.4
+     - 285.3 to 370.4
+     - 168.1 to 218.2
      - as above
    * - macro lead over the access registers
-     - 79 to 191
-     - 33 to 94
+     - 77 to 188
+     - 38 to 94
      - as above
    * - crossing registers, ``clk`` mean minus ``reg_clk`` mean
-     - -32.2
-     - -13.6
+     - -30.8
+     - -12.6
      - as above
    * - mean ``clk`` arrival at the port registers
-     - 289.8
-     - 174.5
+     - 284.7
+     - 172.2
      - whole sign-off, clocks check
    * - mean ``reg_clk`` arrival at the port registers
-     - 317.2
-     - 185.5
+     - 314.7
+     - 184.2
      - as above
 
 Port timing
@@ -286,66 +289,108 @@ few arcs with the Liberty views. The figures are from its arc check on the signe
      - FF block
      - FF derated
    * - ``est_ready``, setup to ``clk``
-     - 58.92
-     - 58.92
-     - 88.96
-     - 5.98
-     - 5.98
-     - 21.43
+     - 82.89
+     - 82.89
+     - 113.97
+     - 27.76
+     - 27.76
+     - 45.71
    * - ``est_ready``, hold to ``clk``
-     - 189.16
-     - 189.16
-     - 209.20
-     - 124.64
-     - 124.64
-     - 136.54
+     - 194.16
+     - 194.16
+     - 213.67
+     - 126.12
+     - 126.12
+     - 137.83
+   * - ``obs_i[0]``, setup to ``clk``
+     - -114.63
+     - -114.63
+     - -94.71
+     - -91.75
+     - -91.75
+     - -80.51
+   * - ``obs_i[0]``, hold to ``clk``
+     - 158.43
+     - 158.43
+     - 178.18
+     - 116.74
+     - 116.74
+     - 128.42
    * - ``axi_wdata[0]``, setup to ``reg_clk``
-     - -164.65
-     - -164.65
-     - -142.84
-     - -113.19
-     - -113.19
-     - -101.23
+     - -166.08
+     - -166.08
+     - -144.11
+     - -114.07
+     - -114.07
+     - -102.01
+   * - ``axi_wdata[0]``, hold to ``reg_clk``
+     - 208.88
+     - 208.88
+     - 230.63
+     - 138.08
+     - 138.08
+     - 150.54
+   * - ``scan_in[2]``, setup to ``clk``
+     - -107.12
+     - -107.12
+     - -82.95
+     - -85.99
+     - -85.98
+     - -72.55
    * - ``scan_in[2]``, hold to ``clk``
-     - 134.18
-     - 134.18
-     - 159.44
-     - 99.09
-     - 99.09
-     - 112.94
+     - 158.22
+     - 158.22
+     - 182.32
+     - 108.19
+     - 108.19
+     - 121.80
    * - ``est_valid``, ``clk`` to output, max
-     - 475.54
-     - 479.92
-     - 503.92
-     - 271.77
-     - 277.77
-     - 291.66
+     - 501.72
+     - 506.12
+     - 531.43
+     - 287.97
+     - 294.43
+     - 309.15
    * - ``est_valid``, ``clk`` to output, min
-     - 465.68
-     - 451.93
-     - 429.33
-     - 270.89
-     - 267.96
-     - 254.56
+     - 495.15
+     - 481.36
+     - 457.29
+     - 286.43
+     - 283.81
+     - 269.62
+   * - ``rpt_innov[0]``, ``clk`` to output, max
+     - 429.02
+     - 430.00
+     - 451.50
+     - 242.46
+     - 243.40
+     - 255.57
+   * - ``rpt_innov[0]``, ``clk`` to output, min
+     - 416.99
+     - 397.16
+     - 377.30
+     - 241.22
+     - 231.92
+     - 220.33
    * - ``axi_rdata[0]``, ``reg_clk`` to output, max
-     - 479.93
-     - 480.51
-     - 504.53
-     - 266.33
-     - 266.85
-     - 280.19
+     - 508.95
+     - 509.57
+     - 535.05
+     - 279.06
+     - 279.61
+     - 293.59
    * - ``axi_rdata[0]``, ``reg_clk`` to output, min
-     - 471.97
-     - 452.75
-     - 430.12
-     - 266.12
-     - 257.29
-     - 244.43
+     - 496.86
+     - 478.29
+     - 454.37
+     - 278.73
+     - 270.12
+     - 256.61
 
-The input arcs equal the block's own timing. The model keeps one clock-to-output arc for each edge, from the
-longest path, so its minimum clock to output is optimistic by up to 19.2 ps at SS and 8.8 ps at FF
-(``axi_rdata[0]``), and a chip that checks hold at these outputs must allow for that. Its maximum clock to output
-also lies under the block's by up to 4.4 ps at SS and 6.0 ps at FF (``est_valid``), which a chip that checks setup
+The input arcs equal the block's own timing to 0.01 ps. The model keeps one clock-to-output arc for each edge, from
+the longest path, so its minimum clock to output is optimistic by up to 19.8 ps at SS and 9.3 ps at FF
+(``rpt_innov[0]``), and a chip that checks hold at these outputs must allow for that. Its maximum clock to output
+also lies under the block's by up to 4.4 ps at SS and 6.5 ps at FF (``est_valid``), which a chip that checks setup
 at these outputs must allow for in the same way. The model's arcs are nominal, so the chip's own derates must be
 applied to the block.
 
@@ -353,10 +398,10 @@ Hold margin and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in both modes, and in the
-release 1.2 run the ``clk`` to ``reg_clk`` crossings kept at least 47 ps. The smallest hold slacks are +11.7 ps at SS,
-+15.4 ps at TT and +7.9 ps at FF (frozen-outline run, ``runs/frozen_outline.rst``, in which every one of the 7,286
-registers was timed in each mode and corner). The margin is there because a chip that times the block flat reads hold inside it worse
-than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
+release 1.2 run the ``clk`` to ``reg_clk`` crossings kept at least 47 ps. The smallest hold slacks are +11.1 ps at SS,
++14.9 ps at TT and +8.1 ps at FF, equal in both modes, and every one of the 7,286 registers was timed in each mode
+and corner (``scripts/hold_margin.tcl`` and the whole sign-off on the release 1.4 database). The margin is there
+because a chip that times the block flat reads hold inside it worse than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
 ``reg_clk`` in its own session, while the constraint files keep the 8 ps of the specification.
 ``scripts/hold_margin.tcl`` prints how many registers it times in each mode and corner, and fails when any
 register has no clock arrival.
@@ -364,8 +409,8 @@ register has no clock arrival.
 The release 1.2 block was timed flat in a small top (``scripts/flat_hold.tcl``, ``runs/flat_hold.rst``), in
 which ``clk`` comes from a root port, ``reg_clk`` from a divide-by-two register on that root, and a register sits on
 every port. With the ``clk`` pin delayed so that both pins see one edge, the loss against the block alone is as
-follows. This measurement and the figures of the next two paragraphs come from the release 1.2 run and were not
-repeated on the frozen-outline database.
+follows. This measurement and the figures of the next two paragraphs come from the release 1.2 run, or from the
+frozen-outline run of release 1.3 where it is named, and none was repeated on the release 1.4 database.
 
 .. list-table:: Hold slack lost in flat timing with coincident pin edges, by the clocks of the worst path (ps)
    :header-rows: 1
@@ -414,7 +459,8 @@ cleared by the pin itself at the first edge at which it is sampled low (``obs_in
 ``reg_axi``). ``core_in_reset``, which the register port samples, stays high for two ``clk`` cycles after
 ``core_reset`` falls, so that a ``reg_clk`` edge falls within it. A reset acts in full when its pin is low at one edge of
 its own clock. The testbench asserts ``rst_n`` for at least four ``clk`` cycles and ``reg_rst_n`` for three
-``reg_clk`` cycles, and resets of one edge have not been simulated.
+``reg_clk`` cycles. Its ``reset_edge`` case holds ``rst_n`` low at one ``clk`` edge, at which an observation
+transfers, and a ``reg_rst_n`` reset of one edge has not been simulated.
 
 Either reset can be asserted alone. The RTL then behaves as follows.
 
@@ -542,10 +588,10 @@ therefore follows the clock tree and not the placement, and the chain definition
      - none
 
 These are the chain definitions of the signed database (7,273 flops). In the shift mode sign-off finds a setup
-slack of +13.2 ps at SS, on ``scan_en`` to ``scan_out`` through the scan enable's buffer chain, and the same hold
-slack as in the functional mode (frozen-outline run). The shift simulation of
-``tests/scan/run.sh`` on the signed netlist shifts 64 or 65 bits through every chain and passed its 53 checks in
-the frozen-outline run.
+slack of +369.9 ps at SS, on ``scan_en`` to ``scan_out[6]`` through the scan enable's buffer chain, and the same hold
+slack as in the functional mode. The shift simulation of ``tests/scan/run.sh`` shifts 64 or 65 bits through every
+chain. It passed its 53 checks on the netlist of the frozen-outline run and was not run on the release 1.4
+netlist.
 
 Estimates from the SRAM model
 -----------------------------
