@@ -7,10 +7,7 @@ rate. Eight ``fakeram_256x64`` SRAMs hold the tap states and stand in one row al
 the registers and the behaviour at them are given in the interface manual.
 
 The figures below are those of the release 1.4 run (``runs/release14.rst``), whose database is the signed layout
-of release 1.4, and the report that each comes from is named with it. A few figures were not measured again on that
-database, and each is marked with the run it comes from: the flat timing (release 1.2 run, ``runs/flat_hold.rst``,
-and frozen-outline run of release 1.3, ``runs/frozen_outline.rst``), the hold of the ``clk`` to ``reg_clk``
-crossings (release 1.2 run, ``runs/hold_margin.rst``) and the scan shift simulation (frozen-outline run).
+of release 1.4, and the report that each comes from is named with it.
 
 Views
 -----
@@ -167,8 +164,8 @@ on two ``clk`` edges. Both constraint files place the rising edges of both clock
 skew that the chip leaves between the two pins is covered only by the clock uncertainty (30 ps for setup, 8 ps for
 hold). In the shift mode the chip must drive both pins with the same 100 MHz clock.
 
-Inside the block, delay stages behind the ``reg_clk`` pin set the ``reg_clk`` registers at or after the mean
-``clk`` latency of the registers that cross between the two clocks, at the fast corner. The ``reg_clk`` to ``clk``
+Inside the block, delay stages behind the ``reg_clk`` pin set the mean ``reg_clk`` insertion of the registers that
+cross between the two clocks at or after their mean ``clk`` insertion, at the fast corner. The ``reg_clk`` to ``clk``
 crossings, which take the configuration into ``u_cfg_active``, far outnumber the others, so ``reg_clk`` is kept late
 rather than early. The macros are clocked ahead of their access registers, which is why the least ``clk``
 insertion is that of the macros (the bank 2 SRAM, 122.6 ps at SS). The spare flops are counted with the
@@ -397,20 +394,19 @@ applied to the block.
 Hold margin and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in both modes, and in the
-release 1.2 run the ``clk`` to ``reg_clk`` crossings kept at least 47 ps. The smallest hold slacks are +11.1 ps at SS,
-+14.9 ps at TT and +8.1 ps at FF, equal in both modes, and every one of the 7,286 registers was timed in each mode
-and corner (``scripts/hold_margin.tcl`` and the whole sign-off on the release 1.4 database). The margin is there
-because a chip that times the block flat reads hold inside it worse than the block alone. The ECO repairs hold to 10 ps and adds 30 ps of hold uncertainty from ``clk`` to
-``reg_clk`` in its own session, while the constraint files keep the 8 ps of the specification.
-``scripts/hold_margin.tcl`` prints how many registers it times in each mode and corner, and fails when any
-register has no clock arrival.
+Inside the block every endpoint keeps at least 6 ps of hold slack at SS, TT and FF in both modes, and the ``clk``
+to ``reg_clk`` crossings keep at least 47.7 ps (FF). The smallest hold slacks are +11.1 ps at SS, +14.9 ps at TT and
++8.1 ps at FF, equal in both modes, and every one of the 7,286 registers was timed in each mode and corner
+(``scripts/hold_margin.tcl`` and the whole sign-off on the release 1.4 database). The margin is there because a chip
+that times the block flat reads hold inside it worse than the block alone. The ECO repairs hold to 10 ps and adds
+30 ps of hold uncertainty from ``clk`` to ``reg_clk`` in its own session, while the constraint files keep the 8 ps
+of the specification. ``scripts/hold_margin.tcl`` prints how many registers it times in each mode and corner, and
+fails when any register has no clock arrival.
 
-The release 1.2 block was timed flat in a small top (``scripts/flat_hold.tcl``, ``runs/flat_hold.rst``), in
-which ``clk`` comes from a root port, ``reg_clk`` from a divide-by-two register on that root, and a register sits on
-every port. With the ``clk`` pin delayed so that both pins see one edge, the loss against the block alone is as
-follows. This measurement and the figures of the next two paragraphs come from the release 1.2 run, or from the
-frozen-outline run of release 1.3 where it is named, and none was repeated on the release 1.4 database.
+The block was timed flat in a small top (``scripts/flat_hold.tcl``, ``runs/flat_hold.rst``, with this database's
+summaries in ``runs/release14.rst``), in which ``clk`` comes from a root port, ``reg_clk`` from a divide-by-two register
+on that root, and a register sits on every port. With the ``clk`` pin delayed so that both pins see one edge, the loss
+against the block alone is as follows, on the release 1.4 database.
 
 .. list-table:: Hold slack lost in flat timing with coincident pin edges, by the clocks of the worst path (ps)
    :header-rows: 1
@@ -424,30 +420,28 @@ frozen-outline run of release 1.3 where it is named, and none was repeated on th
      - 0.0
      - 0.0
    * - ``reg_clk`` to ``clk``
-     - -0.5 to +0.3
-     - -1.5 to -1.0
-     - -4.6 to -3.9
+     - -0.4 to +0.4
+     - -1.4 to -0.8
+     - -4.4 to -3.6
    * - ``clk`` to ``reg_clk``
-     - 11.9
-     - 17.9
-     - 29.2
+     - 11.8
+     - 17.7
+     - 28.8
    * - input ports
-     - a gain of 24 to 41
-     - a gain of 34 to 58
-     - a gain of 49 to 86
+     - a gain of 25 to 49
+     - a gain of 35 to 71
+     - a gain of 51 to 111
 
 Across the two clocks the only common point is the root, so the 5% derate on the top's clock paths that the two
-clocks do not share is lost (5.3 ps at FF, 11.5 ps at SS). The rest comes from the edges at the pins: alone, the
-constraints drive both pins with one ``BUFx4_ASAP7_75t_L``, and the ``clk`` pin's heavier net puts its edge 7.5 ps
-later at FF. In the release 1.2 database no endpoint inside the block falls under 6 ps in that top at any
-corner (worst +8.5 ps at FF). In the frozen-outline run's database none does at FF or SS (worst +7.9 ps at FF),
-with the same losses of the crossings at those corners within 0.1 ps, and TT was not run.
+clocks do not share is lost. The rest comes from the edges at the pins: alone, the constraints drive both pins with
+one ``BUFx4_ASAP7_75t_L``, and the ``clk`` pin's heavier net puts its edge about 8 ps later at FF. No endpoint
+inside the block falls under 6 ps in that top at any corner (worst +8.1 ps at FF, +14.9 ps at TT, +11.1 ps at SS).
 
 The chip must bring the two pins' edges together. With ``clk`` taken straight from the root and ``reg_clk`` from the
-divider's output, the divider's clock to output (42 ps at FF, 88 ps at SS) is not common to the two clocks, and
-the ``clk`` to ``reg_clk`` crossings miss hold by up to 11.6 ps at FF in that top (11.1 ps in the frozen-outline
-run's database). The outputs' hold at the chip's
-own registers is the chip's to close, since the constraints give every output a minimum output delay of 0.
+divider's output, the divider's clock to output (39 to 45 ps at FF) is not common to the two clocks, and endpoints
+inside the block miss hold by up to 7.1 ps at FF, 7.3 ps at TT and 4.3 ps at SS in that top, the ``clk`` to
+``reg_clk`` crossings among them (-4.0 ps at FF). The outputs' hold at the chip's own registers is the chip's to
+close, since the constraints give every output a minimum output delay of 0.
 
 Resets
 ------
@@ -590,8 +584,7 @@ therefore follows the clock tree and not the placement, and the chain definition
 These are the chain definitions of the signed database (7,273 flops). In the shift mode sign-off finds a setup
 slack of +369.9 ps at SS, on ``scan_en`` to ``scan_out[6]`` through the scan enable's buffer chain, and the same hold
 slack as in the functional mode. The shift simulation of ``tests/scan/run.sh`` shifts 64 or 65 bits through every
-chain. It passed its 53 checks on the netlist of the frozen-outline run and was not run on the release 1.4
-netlist.
+chain. It passed its 53 checks on the netlist of the release 1.4 run.
 
 Estimates from the SRAM model
 -----------------------------

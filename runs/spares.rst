@@ -273,13 +273,15 @@ Not run or not checked
   placed database with the tree change, and its ECO was run three times on the same routed database. Candidate 14
   started from that placed database. The fixes of candidate 14's misses were laid out from synthesis in the
   first release 1.3 run (``runs/release13.rst``), and release 1.3 was signed on the frozen-outline run
-  (``runs/frozen_outline.rst``), whose views and record are the ones in the tree.
+  (``runs/frozen_outline.rst``). The views and record in the tree are those of the release 1.4 run
+  (``runs/release14.rst``), whose 640 spares stand where release 1.3 placed them and are unused. Seven of its spare
+  flops hang on the other clock than in release 1.3, because each takes the tree of the flops around it.
 - The floorplan check bounds the reach from a row to a cluster, not the reach from a flop to a spare flop on its
   own clock. On the candidate's signed database that reach is at most 18.6 um for ``clk`` and 35.9 um for
   ``reg_clk``, where 12 of 842 flops lie more than 20 um from a ``reg_clk`` spare flop.
 - Rows 1, 3, 4 and 6 of the spare review are rules for the author of a later fix, which no test of this release
   can show.
-- The ``[frozen]`` table excepts cells by name (ten for the frozen-outline run, printed by
+- The ``[frozen]`` table excepts cells by name (two for the release 1.4 run, printed by
   ``scripts/list_moved.py``). A run whose ECO resizes and moves other cells fails it until the list is brought up
   to date.
 - ``scripts/flat_hold.tcl`` was run at FF and SS only, not at TT, on the third ECO and on candidate 14.

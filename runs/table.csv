@@ -45,3 +45,10 @@ eco,candidate 1,9.6,0.0,-24.0,,,,"stage kept (reg_clk 6.2 ps late at FF), hold m
 eco,candidate 2 6fe644a,9.6,0.0,-54.0,,,,"as candidate 1 with 30 ps more clk-to-reg_clk hold uncertainty (hold before repair read with it): 478 hold buffers, route 0 violations in 52 min"
 signoff,candidate 2 6fe644a,9.9,0.0,8.5,,0,7056,"47,958 cells, 2,318 hold buffers, 276,793 um, slew 47.6 ps, port skew 25.9 ps, VSS 2.90%, 46.19 mW; 0 under 6 ps at every corner and mode, flat too"
 signoff,release run 6fe644a,9.9,0.0,8.5,,0,7056,"make signoff from a fresh clone in 2 h 44 min, SIGNOFF PASS 30 passed, views rebuilt equal (8 of 8), record 18 of 18, every figure equal to candidate 2; mutants 28 of 30; hold margin 0 under 6 ps at every corner and mode"
+synth,release 1.4 30f2db8,,,,,,,"44,937 cells, SLVT 12.1%"
+place,release 1.4 30f2db8,,,,0,,12421,"57.39% utilization, SLVT 7.5%"
+cts,release 1.4 30f2db8,6.4,0.0,,,,,"2,510 hold buffers, estimates"
+grt,release 1.4 30f2db8,6.6,0.0,,0,,,"364,622 um, 201 hold buffers"
+route,release 1.4 30f2db8,8.2,,-40.8,,0,,"extracted, before the ECO; 60 min"
+eco,release 1.4 30f2db8,15.6,0.0,,,0,,"3 sizes kept, 274 hold buffers, 509 new cells, 2 cells moved up to 0.54 um; scan enable stage 32 SLVT"
+signoff,release 1.4 record c97a4d1,4.7,0.0,8.1,,0,7284,"SIGNOFF PASS 30 passed; 50,354 cells, 285,659 um, slew 52.1 ps, port skew 21.1 ps, VDD 1.64% VSS 2.90%, 46.57 mW; hold margin 0 under 6 ps at every corner and mode"

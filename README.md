@@ -8,8 +8,8 @@ tap's state, covariance and Doppler class.
 
 ![Routed layout](runs/route.png)
 
-The layout of the frozen-outline run of release 1.3 (below): the eight SRAMs in four mirrored pairs along the
-north edge, the M8 and M9 supply straps across the die.
+The layout of release 1.4 (below): the eight SRAMs in four mirrored pairs along the north edge, the M8 and M9
+supply straps across the die.
 
 ## Releases
 
@@ -21,6 +21,7 @@ A clone of the landed branch carries no tags, so each release is named by its co
 | 1.1 | 383f74b | `v1.1` | scan chains re-ordered by clock leaf, half the hold buffers | the re-order run (fresh clone of 8bf0ed6) with `--release` at 383f74b; the rebuild run from a fresh clone of d473245, SIGNOFF PASS (`runs/scan_reorder.rst`) |
 | 1.2 | cd87f05 | `v1.2` | hold margin for flat timing: the ECO keeps `reg_clk` at or after `clk` at FF, repairs hold to 10 ps and allows 30 ps more on the `clk` to `reg_clk` crossings | the release run, `make signoff` from a fresh clone of 6fe644a, SIGNOFF PASS, with `--release` at cd87f05 (`runs/hold_margin.rst`) |
 | 1.3 | c90a96a | `v1.3` | spare cells in the base layers; observations bound to their pass, so that stale ones are dropped; the flow takes the frozen outline | the frozen-outline run (fresh clone of 08240b9, scan enable stage of 46819c4), `signoff run --record` at 831fa4d and `--release` at c90a96a, both SIGNOFF PASS (`runs/frozen_outline.rst`) |
+| 1.4 | 6c2cbbd | `v1.4` | an observation transferred at the first low edge of a one-edge core reset and offered again is stale, as after a longer reset | the release 1.4 run (fresh clone of 30f2db8), `signoff run --record` at c97a4d1 and `--release` at 6c2cbbd, both SIGNOFF PASS (`runs/release14.rst`) |
 
 Release 1.3 adds spare cells to the base layers. Its plan is in the implementation plan (Floorplan, Spare cells),
 its trials and candidate run in `runs/spares.rst`, and its results below.
@@ -104,7 +105,7 @@ of 08240b9 with an empty `build` on 8 threads, with the scan enable stage of 468
 between). `signoff run --record` at 831fa4d gave SIGNOFF PASS with 30 checks passed, and `signoff run --release`
 at c90a96a, the record commit, gave SIGNOFF PASS with 31 checks passed and the record equal (18 of 18). Every own
 check of `make signoff` passed on that database, each run on its own, and `make signoff` as one command has not
-been run on this release. The views in the tree and `runs/signoff.csv` come from this run. The first release 1.3
+been run on this release. The views and `runs/signoff.csv` at c90a96a come from this run. The first release 1.3
 run (`runs/release13.rst`) signed open, with a `VDD` drop of 6.77% and a die of 23,043 um2 from an outline that
 followed the synthesized area.
 
@@ -122,6 +123,39 @@ followed the synthesized area.
 | Size | about 50,000 instances | 45,092 cells at synthesis, 50,086 standard cells placed and 8 SRAMs |
 | Vt mix | SLVT at most 35% | 9.5% |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 19 of 20; 99.1% of lines, 98.4% of branches |
+
+## Release 1.4: one-edge core reset
+
+Release 1.4 changes one line of the observation input. A transfer at the edge at which `rst_n` is first sampled
+low is discarded, and the observation that the IFFT offers again after it now counts as the same offer, so it is
+stale and is dropped at the first pilot pass with the rest of its stream, whatever the length of the reset
+(implementation plan, Resynchronization; interface manual, Requests that meet). The bench case `reset_edge` holds
+two core resets of one edge at a transfer, and fails on the RTL before the change (`runs/function.rst`). The change
+was laid out by a new run of the release 1.3 flow from synthesis, not in metal on the spare cells, so the spares
+stay unused and no ECO script or patch was written for it.
+
+Status: released at 6c2cbbd. The release 1.4 run (`runs/release14.rst`) is `make eco` from a fresh clone of 30f2db8
+with an empty `build` on 8 threads (2 h 34 min), with the views written by `make views-only` and committed at
+c97a4d1. `signoff run --record` at c97a4d1 gave SIGNOFF PASS with 30 checks passed, and `signoff run --release` at
+6c2cbbd, the record commit, gave SIGNOFF PASS with 31 checks passed and the record equal (18 of 18).
+Every own check of `make signoff` passed on that database, each run on its own. The views in the tree and
+`runs/signoff.csv` come from this run.
+
+| Target | Limit | Release 1.4 run |
+|---|---|---|
+| Core clock at SS | no negative slack | setup +4.7 ps at SS, +214.0 ps TT, +284.9 ps FF |
+| Hold, both modes | no negative slack | +11.1 ps SS, +14.9 ps TT, +8.1 ps FF |
+| Hold margin for flat timing | no endpoint under 6 ps at SS, TT or FF in either mode | 0 at each, with 7,286 of 7,286 registers timed |
+| Shift mode, `scan_en` to `scan_out` | no negative slack | +370.0 ps at SS |
+| Clock pin slew at TT | at most 60 ps | 52.1 ps |
+| Registers on port paths | within 30 ps of the mean arrival | 21.1 ps (`clk`, SS), 13.1 ps (`reg_clk`, SS) |
+| Static IR drop | 3% per rail | VDD 1.64%, VSS 2.90% |
+| Outline | die area at most 22,894 um2, aspect at most 1.3 | die 168.666 x 135.733 um (22,893.5 um2), core 164.592 x 131.490 um, aspect 1.24 |
+| Power, workload | none set | 46.6 mW |
+| Latency, rate | at most 24 cycles, 1.0 cycle a tap | 18 cycles, 2,048 cycles for 2,048 taps |
+| Size | about 50,000 instances | 44,937 cells at synthesis, 50,354 standard cells placed and 8 SRAMs |
+| Vt mix | SLVT at most 35% | 7.5% |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.1% of lines, 98.4% of branches |
 
 ## RTL freeze
 
